@@ -17,6 +17,10 @@ set_dont_use [get_lib_cells $dont_use_cells]
 
 global_placement -density $place_density -timing_driven -routability_driven
 
+# one tie cell beside each constant pin, now that the pins have their places
+repair_tie_fanout -separation 5 [join $tie_low /]
+repair_tie_fanout -separation 5 [join $tie_high /]
+
 # ============================================================================
 # Repair
 # ============================================================================
@@ -35,12 +39,6 @@ repair_design -slew_margin 10 -cap_margin 10
 
 detailed_placement
 
-# Legalization moves some cells beside the macros far enough to break the
-# macros' 0.6 ns pin slew, so the repair runs once more on legal places.
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-
 # ============================================================================
 # Timing repair
 # ============================================================================
@@ -49,6 +47,78 @@ detailed_placement
 # broadcast and compare are sized and buffered here rather than pipelined.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -max_utilization 75
+
+# ============================================================================
+# SRAM input slew
+# ============================================================================
+
+# repair_design counts the SRAM inputs over their 0.6 ns slew limit as
+# repaired and leaves them, eight A_BM pins to a NAND2. Each such driver is
+# upsized, or where the kit has no larger one, a buffer is placed among the
+# macro pins. insert_buffer crashed on these nets, so odb does it.
+proc repair_macro_inputs {report} {
+    estimate_parasitics -placement
+    report_check_types -max_slew -violators > $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+
+    set nets {}
+    foreach {match name} [regexp -all -inline -line {^(\S+/u_macro/A_(?!CLK)\S+)\s} $text] {
+        set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+        if {$net ni $nets} {
+            lappend nets $net
+        }
+    }
+
+    set block [ord::get_db_block]
+    foreach net $nets {
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction==output"]]
+        set cell   [get_property $driver ref_name]
+        set stronger ""
+        if {$cell ne $::scan_cell && [regexp {^(.*_)(\d+)$} $cell -> family drive]} {
+            foreach size [list [expr {$drive * 2}] [expr {$drive * 4}]] {
+                if {$stronger eq "" && [llength [get_lib_cells -quiet $family$size]] && "$family$size" ni $::dont_use_cells} {
+                    set stronger $family$size
+                }
+            }
+        }
+        if {$stronger ne ""} {
+            replace_cell $driver $stronger
+            continue
+        }
+
+        set old_net [$block findNet $net]
+        set name    [string map {/ _ [ _ ] _ \\ {}} $net]
+        set buffer  [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] macro_buffer_$name]
+        set new_net [odb::dbNet_create $block macro_net_$name]
+        set x 0
+        set y 0
+        set count 0
+        foreach term [$old_net getITerms] {
+            if {[[[$term getInst] getMaster] isBlock]} {
+                lassign [$term getAvgXY] - term_x term_y
+                set x [expr {$x + $term_x}]
+                set y [expr {$y + $term_y}]
+                incr count
+                $term disconnect
+                $term connect $new_net
+            }
+        }
+        [$buffer findITerm A] connect $old_net
+        [$buffer findITerm X] connect $new_net
+        $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $buffer setPlacementStatus PLACED
+    }
+    return [llength $nets]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set count [repair_macro_inputs $report_dir/3_place.macro_slew.rpt]
+    utl::report "SRAM input slew, round $round: $count nets repaired"
+    if {!$count} break
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
