@@ -318,6 +318,137 @@ foreach inst [$block getInsts] {
 }
 utl::report "$scan_flops scan flops"
 
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+source $::env(BLOCK_DIR)/scan.tcl
+source $::env(FLOW_DIR)/lib/clock_branch.tcl
+
+# the chain elements that a net reaches, through buffers and delay cells
+proc chain_sinks {net} {
+    set found {}
+    set nets [list $net]
+    set visited {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net in $visited} continue
+        lappend visited $net
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set cell [[$inst getMaster] getName]
+            set pin  [[$term getMTerm] getName]
+            if {($cell eq $::scan_cell && $pin eq "SCD") || ($cell eq $::scan_lockup_cell && $pin eq "D")} {
+                lappend found $inst
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} $cell]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [list $found $visited]
+}
+
+# whether a net reaches a port within a few cells
+proc reaches_port {net port depth} {
+    foreach term [$net getBTerms] {
+        if {[$term getName] eq $port} {
+            return 1
+        }
+    }
+    if {$depth == 0} {
+        return 0
+    }
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        foreach output [[$term getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+                && [reaches_port [$output getNet] $port [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set on_chain [dict create]
+set lengths {}
+set chain_branches {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [$block findNet "scan_in\[$chain\]"]
+    set flops 0
+    set branch ""
+    set latched 0
+    set last ""
+    set branches {}
+    while 1 {
+        lassign [chain_sinks $net] sinks visited
+        if {[llength $sinks] == 0} break
+        if {[llength $sinks] > 1} {
+            fail "chain $chain splits after [expr {$last eq {} ? {scan_in} : [$last getName]}]"
+            break
+        }
+        set inst [lindex $sinks 0]
+        if {[[$inst getMaster] getName] eq $scan_lockup_cell} {
+            set latched 1
+            set net [[$inst findITerm Q] getNet]
+            continue
+        }
+        if {[dict exists $on_chain $inst]} {
+            fail "chain $chain runs through [$inst getName] twice"
+            break
+        }
+        dict set on_chain $inst $chain
+        set next_branch [clock_branch [[$inst findITerm CLK] getNet]]
+        if {$branch ne "" && $next_branch ne $branch && !$latched} {
+            fail "chain $chain changes from $branch to $next_branch at [$inst getName] without a lockup latch"
+        }
+        if {$next_branch ni $branches} {
+            lappend branches $next_branch
+        }
+        set branch $next_branch
+        set latched 0
+        set last $inst
+        set net [[$inst findITerm Q] getNet]
+        incr flops
+    }
+    if {$last eq ""} {
+        fail "chain $chain has no flop"
+        continue
+    }
+    if {[string match */stage1_reg [$last getName]]} {
+        fail "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    set ends 0
+    foreach visited_net $visited {
+        if {[reaches_port $visited_net "scan_out\[$chain\]" 3]} {
+            set ends 1
+        }
+    }
+    if {!$ends} {
+        fail "chain $chain does not reach scan_out\[$chain\]"
+    }
+    lappend lengths $flops
+    lappend chain_branches {*}$branches
+    utl::report "Scan chain $chain: $flops flops over [join $branches {, }]"
+}
+
+if {[dict size $on_chain] != $scan_flops} {
+    fail "[expr {$scan_flops - [dict size $on_chain]}] scan flops are on no chain"
+}
+foreach branch $scan_branch_order {
+    if {$branch ni $chain_branches} {
+        fail "no chain crosses the $branch branch"
+    }
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] > 1.05 * [tcl::mathfunc::min {*}$lengths]} {
+    fail "chain lengths [join $lengths {, }] differ by more than 5%"
+}
+
 if {$failures} {
     utl::error FLW 31 "$failures floorplan or scan failures"
 }

@@ -68,6 +68,32 @@ switch $mutant {
         odb::dbSBox_create $wire [[ord::get_db_tech] findLayer TopMetal2] \
             [$die xMin] [$die yMin] [expr {[$die xMin] + 4000}] [$die yMax] STRIPE
     }
+    chain_broken {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $scan_cell} continue
+            set data [[$inst findITerm SCD] getNet]
+            set driver [$data getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $scan_cell} continue
+            set skipped [[$driver getInst] findITerm SCD]
+            set term [$inst findITerm SCD]
+            $term disconnect
+            $term connect [$skipped getNet]
+            break
+        }
+    }
+    lockup_removed {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} continue
+            set input [[$inst findITerm D] getNet]
+            foreach term [[[$inst findITerm Q] getNet] getITerms] {
+                if {[$term getInst] eq $inst} continue
+                $term disconnect
+                $term connect $input
+            }
+            odb::dbInst_destroy $inst
+            break
+        }
+    }
     default {
         utl::error FLW 40 "unknown mutant $mutant"
     }
