@@ -128,12 +128,19 @@ proc output_net {inst term} {
 }
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    # the chain starts behind the port's input buffer, whose load is the
+    # gate to scan_out until the chain takes its place
     set input_net [$block findNet "scan_in\[$chain\]"]
-    set output_gates [lmap term [$input_net getITerms] { string cat $term }]
-    if {[llength $output_gates] != 1} {
-        error "scan_in\[$chain\] should reach one gate, it reaches [llength $output_gates]"
+    set sinks [$input_net getITerms]
+    if {[llength $sinks] == 1 && [string match sg13g2_buf_* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+        set input_net [[[[lindex $sinks 0] getInst] findITerm X] getNet]
+        set sinks [$input_net getITerms]
+        set sinks [lmap term $sinks { expr {[$term isInputSignal] ? $term : [continue]} }]
     }
-    set output_gate [lindex $output_gates 0]
+    if {[llength $sinks] != 1} {
+        error "scan_in\[$chain\] should reach one gate, it reaches [llength $sinks]"
+    }
+    set output_gate [lindex $sinks 0]
     $output_gate disconnect
 
     set previous $input_net
