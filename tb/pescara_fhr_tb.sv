@@ -146,6 +146,7 @@ module pescara_fhr_tb;
     `include "bench_reference.svh"
     `include "bench_state.svh"
     `include "bench_runs.svh"
+    `include "bench_sustained.svh"
 
     // ========================================================================
     // Run selection and watchdog
@@ -179,6 +180,7 @@ module pescara_fhr_tb;
             "stop":     run_stop();
             "pause":    run_pause();
             "chain":    run_chain();
+            "sustained": run_sustained();
             default:    fail($sformatf("unknown run %s", test_name));
         endcase
         finish_run();

@@ -1,0 +1,196 @@
+.. ===========================================================================
+.. idle_ratio.rst
+.. Idle ratio on the placed netlist
+.. ===========================================================================
+
+==========
+Idle ratio
+==========
+
+The idle ratio is the standard-cell power of the testbench's idle run over
+that of its sustained run, both simulated on the netlist and computed at the
+typical corner (1.20 V, 25 C). It is held to 15% by the specification.
+scripts/idle_ratio.sh measures it. The first measurement was made on the
+placed database of commit ddad0f4, whose netlist has no clock tree and whose
+parasitics are estimated from placement, so its figures are estimates. It
+gives 23.3%, which misses the limit.
+
+1. Runs
+=======
+
+The two windows are listed below. Both runs check themselves and pass on
+the netlist.
+
+==========  ===============================  ==========================================
+Run         Window                           State in the window
+==========  ===============================  ==========================================
+idle        3 frame periods and 600 cycles   stream paused, every clock running, no
+            (773.1 us)                       port moving, three frame ticks
+sustained   2 frame periods (512.0 us)       samples at full rate, two sweeps and FFTs,
+                                             one detection pass with two reports
+                                             accepted and two refused, a symbol
+                                             capture, two packets decoded and sent
+==========  ===============================  ==========================================
+
+The idle run (test=idle) is the testbench's existing run. The sustained run
+(test=sustained, tb/bench_sustained.svh) starts from the workload case's
+state: delay line, coefficients, histories, soft symbols and table. Its two
+queued entries are loaded as open entries at index 15, so that the first
+frame tick queues them and their decoding falls inside the window. Three
+frames of samples are sent (the case's two and its first again), and the
+window opens 100 cycles before the first tick, which comes about nine
+cycles ahead of run start plus one frame period. The run checks that no
+packet leaves before the window, that both packets of the case leave inside
+it, that STATUS shows no pause, refill or overflow and DETECT_COUNT equals
+the case's at its end, and that LATENCY stays within a frame (12,431
+cycles). All eleven runs of the testbench pass on the RTL with the new run
+included.
+
+2. Method
+=========
+
+The database's netlist is written by OpenROAD and simulated with Verilator
+5.046. The cell models come from the kit's typical Liberty through Yosys
+read_liberty, except sg13g2_slgcp_1 and sg13g2_dllrq_1, which are modelled
+by hand (tests/idle_ratio/cell_models.sv). The macros use the kit's
+functional SRAM models. A first run of each test gives the window from its
+FIGURE lines. A second run writes a VCD of the netlist's own nets over that
+window and must repeat the window and the pass.
+
+OpenROAD reads the database with the typical Liberty of cells and macros,
+the functional constraints, and either a typical SPEF or estimated
+parasitics. Its read_vcd annotates pins only, while the VCD names nets, so
+the script writes the VCD header again with a variable for every pin of
+each net under the net's identifier. In both runs 263,898 of 264,056 pins
+(99.94%) are annotated. The 158 pins left sit on the nets of the bus ports,
+which the VCD holds as vectors, and take the activity that the timer
+propagates from the port. The standard-cell power is the design's total
+less the macro group, and the ten macros are reported apart.
+
+3. Results
+==========
+
+The figures of the placed design are listed below.
+
+==============================  ==========  ===========
+Figure                          idle        sustained
+==============================  ==========  ===========
+standard cells (mW)             1.707       7.322
+of which sequential (mW)        1.460       5.495
+of which combinational (mW)     0.016       1.216
+of which clock network (mW)     0.232       0.611
+SRAM macros, apart (mW)         0.003       0.257
+pins annotated                  99.94%      99.94%
+==============================  ==========  ===========
+
+The ratio is 23.3% against the limit of 15%. The script's verdict line::
+
+    IDLE RATIO FAIL: idle 1.7072 mW, sustained 7.3220 mW, ratio 23.3% against 15%,
+    pins annotated 99.94% and 99.94% (estimate, parasitics from placement)
+
+The flip-flops and clock gates are summed below by the clock net at their
+CLK pin. Cells behind a load-enable gate are counted under the clock that
+feeds the gate.
+
+=========================  =====  =========  ==============
+Clock net                  Cells  Idle (mW)  Sustained (mW)
+=========================  =====  =========  ==============
+core_clk, ungated          274    1.365      1.662
+core_clk, load-enable      259    0.000      0.002
+chan_clk                   1,236  0.001      2.722
+capture_clk                962    0.001      0.339
+matcher_clk                1,984  0.002      0.715
+decoder_clk                1,160  0.001      0.342
+adc_clk, ungated           87     0.106      0.091
+adc_clk, load-enable       393    0.000      0.020
+apb_clk, ungated           19     0.031      0.031
+apb_clk, load-enable       83     0.000      0.000
+=========================  =====  =========  ==============
+
+The four branch gates work as planned: their 5,342 cells take about 4 uW in
+idle. Idle power is the ungated core clock's, 1.37 of 1.71 mW. Each
+flip-flop clocked at 120 MHz takes about 5.3 uW at its clock pin alone, and
+253 flip-flops sit on core_clk directly: 198 in frame_ctrl, 26 in
+host_access, 19 in sample_fifo, 8 reset synchronizer stages and 2 in
+stream_out. The other 21 cells on the net are clock gates. Synthesis adds
+load-enable gates only in the modules named by clock_gated_modules in the
+block's setup.tcl, and frame_ctrl is not among them, though most of its
+registers change once a frame or once a sample (frame and latency registers,
+sample data and index, wait and gap counters).
+
+4. Trial with frame_ctrl gated
+==============================
+
+A trial build, not committed, added frame_ctrl to clock_gated_modules and
+ran synthesis, floorplan and placement with the flow's scripts into a
+scratch folder. Synthesis placed ten more load-enable gates, and 164 of
+frame_ctrl's flip-flops moved behind them, leaving 34 on core_clk. Both
+runs pass on that netlist, and the figures are listed below.
+
+==============================  ==========  ===========
+Figure                          idle        sustained
+==============================  ==========  ===========
+standard cells (mW)             0.872       6.613
+core_clk, ungated (mW)          0.535       0.907
+core_clk, load-enable (mW)      0.078       0.129
+==============================  ==========  ===========
+
+The ratio falls to 13.2%, within the limit. The worst setup endpoint of
+that placement remained the matcher's answer_slot, and its timing was not
+analysed further. The trial used no clock tree either, so its margin of 1.8
+points is an estimate too.
+
+5. Self-test
+============
+
+`scripts/idle_ratio.sh --selftest` plants five faults in the results of
+the last run, and each must make its check fail with its own message. All
+five were caught.
+
+===================  ==========================================================
+Fault                Check and message
+===================  ==========================================================
+bench_fails          an unknown run gives BENCH FAIL, so the bench's verdict fails
+window_moved         a window one cycle later does not match the plain run's
+scope_wrong          a VCD scope with no nets annotates 0.00% of the pins, below 99%
+time_scale_wrong     the VCD in ns for ps: read_vcd's STA-1452, pclk period
+                     25000.227 against 25.000
+idle_is_sustained    the sustained power as idle gives a ratio of 100.0%, FAIL
+===================  ==========================================================
+
+6. Commands and run times
+=========================
+
+The measurement on a database, with an optional netlist and typical SPEF,
+and the self-test::
+
+    scripts/idle_ratio.sh [-n NETLIST] [-s SPEF] build/pescara_fhr/3_place.odb
+    scripts/idle_ratio.sh --selftest
+
+The wall times of the run on the placed database, with four threads, are
+listed below. The whole run took 7 min 7 s and the self-test 84 s.
+
+=================================  ========
+Step                               Time (s)
+=================================  ========
+netlist and cell models            2
+gate-level bench (Verilator)       266
+idle, plain and VCD runs           6 and 13
+sustained, plain and VCD runs      7 and 17
+idle power (OpenROAD)              62
+sustained power (OpenROAD)         54
+=================================  ========
+
+The VCDs are 12.6 MB (idle) and 232 MB (sustained).
+
+7. Open points
+==============
+
+- The final netlist with extracted parasitics has not been measured, since
+  no routed database exists yet. The clock tree's buffers above the gates
+  toggle in both runs alike, which adds the same power to both and so
+  raises the ratio.
+- In the placed netlist each clock mux drives its whole clock net, up to
+  the gates and flip-flops (0.16 mW for clk_core in idle). This share moves
+  to the tree's buffers once the tree is built.
+- The third frame of the sustained run repeats the first frame's samples.
