@@ -112,6 +112,23 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_p
 set_false_path -hold                      -from [get_clocks clk_core] -to [get_pins u_core_rst_to_apb/stage1_reg/D]
 
 # ============================================================================
+# Crossings: scan chains
+# ============================================================================
+
+# Every chain passes from the decoder branch into the APB domain, and from
+# there into the converter domain, through a lockup latch. scan_en is 0 in
+# this mode, so these paths carry no data. They are bounded like the other
+# crossings and have no hold check. The latches exist once the chains are
+# stitched.
+set scan_lockups [get_pins -quiet scan_lockup_*/Q]
+if {[llength $scan_lockups]} {
+    set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -through $scan_lockups -to [get_clocks pclk]
+    set_false_path -hold                      -from [get_clocks clk_core] -through $scan_lockups -to [get_clocks pclk]
+    set_max_delay 8.333 -ignore_clock_latency -from [get_clocks pclk] -through $scan_lockups -to [get_clocks clk_adc]
+    set_false_path -hold                      -from [get_clocks pclk] -through $scan_lockups -to [get_clocks clk_adc]
+}
+
+# ============================================================================
 # Crossings: sample FIFO
 # ============================================================================
 

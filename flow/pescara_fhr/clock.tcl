@@ -15,7 +15,7 @@ set clock_targets {
 set macro_clock_offset 0.3
 
 # The kit's fanout limit of 8 binds the tree too, so leaves are clustered by
-# eight at most and the root buffers repeat every 100 um.
+# eight at most, and the root buffers repeat every 100 um.
 set clock_buffers          {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set clock_root_buffer      sg13g2_buf_16
 set clock_cluster_size     8

@@ -20,3 +20,14 @@ set scan_branch_roots {
 
 # every chain takes one strip of each branch, in this order
 set scan_branch_order {core chan capture matcher decoder apb adc}
+
+# branch            clock
+set clock_of_branch {
+    core            clk_core
+    chan            clk_core
+    capture         clk_core
+    matcher         clk_core
+    decoder         clk_core
+    apb             pclk
+    adc             clk_adc
+}

@@ -1,0 +1,97 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, then setup and hold repair at both corners
+# ============================================================================
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(BLOCK_DIR)/clock.tcl
+source $::env(BLOCK_DIR)/eco.tcl
+source $::env(BLOCK_DIR)/scan.tcl
+source $::env(FLOW_DIR)/lib/clock_branch.tcl
+source $::env(FLOW_DIR)/lib/balance.tcl
+
+read_stage 4_scan
+read_constraints func
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use [get_lib_cells $dont_use_cells]
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# The tree follows clk_core, clk_adc and pclk through their muxes, with
+# test_mode at 0, and is the same tree that clk_scan uses in shift. Its
+# wires take the default rule, since the doubled spacing of the root nets
+# overflowed global routing where the balancing buffers stand together.
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
+    -balance_levels \
+    -apply_ndr none \
+    -repair_clock_nets
+
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+detailed_placement
+
+estimate_parasitics -placement
+balance_clock_tree $macro_clock_offset $report_dir/5_cts.balance.rpt
+write_db $build_dir/5_cts.tree.odb
+
+report_clock_latency -clocks {clk_core clk_adc pclk} -include_internal_latency > $report_dir/5_cts.latency.rpt
+
+# ============================================================================
+# Design repair
+# ============================================================================
+
+# scan_en and test_mode switch in shift, so their nets are repaired too
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+
+# ============================================================================
+# Setup repair
+# ============================================================================
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ns -max_utilization 75
+detailed_placement
+
+# ============================================================================
+# Hold repair
+# ============================================================================
+
+# With scan_en free, hold is repaired on the shift paths as well, each on
+# the tree that clk_scan also takes.
+unset_case_analysis [get_ports scan_en]
+
+# The delay cells are kept out of mapping and setup repair, and serve only
+# the hold repair here.
+unset_dont_use [get_lib_cells $hold_cells]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 25 -max_utilization 75
+set_dont_use [get_lib_cells $dont_use_cells]
+detailed_placement
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ns -max_utilization 75
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+utl::report [format "Setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_stage 5_cts
