@@ -7,6 +7,9 @@ DESIGN  ?= pescara_fhr
 THREADS ?= 8
 
 BUILD   := build/$(DESIGN)
+
+# CI takes the design through placement and scan stitching
+CI_STAGE := 4_scan
 STAMPS  := $(BUILD)/stamps
 LOGS    := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -23,7 +26,7 @@ PYTHON   := $(or $(PYTHON_EXE),python3)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place report ci-place ci-floorplan-check floorplan-check-selftest clean FORCE
+.PHONY: all synth floorplan place scan cts groute droute final gds views report ci-place ci-floorplan-check floorplan-check-selftest clean FORCE
 
 all: report
 
@@ -37,6 +40,12 @@ SDC    := constraints/func.sdc constraints/shift.sdc
 SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) flow/lib/synth.tcl flow/lib/abc.script $(BLOCK_DIR)/setup.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/lib/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(COMMON)
 PLACE_INPUTS     := $(BUILD)/2_floorplan.odb flow/lib/place.tcl $(COMMON) $(SDC)
+SCAN_INPUTS      := $(BUILD)/3_place.odb flow/lib/scan.tcl flow/lib/clock_branch.tcl $(BLOCK_DIR)/scan.tcl $(COMMON) $(SDC)
+CTS_INPUTS       := $(BUILD)/4_scan.odb flow/lib/cts.tcl flow/lib/balance.tcl flow/lib/clock_branch.tcl $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl $(COMMON) $(SDC)
+GROUTE_INPUTS    := $(BUILD)/5_cts.odb flow/lib/groute.tcl $(BLOCK_DIR)/route.tcl $(COMMON) $(SDC)
+DROUTE_INPUTS    := $(BUILD)/6_groute.odb flow/lib/droute.tcl $(BLOCK_DIR)/route.tcl $(COMMON)
+FINAL_INPUTS     := $(BUILD)/7_droute.odb flow/lib/final.tcl $(BLOCK_DIR)/route.tcl $(COMMON)
+GDS_INPUTS       := $(BUILD)/8_final.odb flow/lib/def2gds.py
 REPORT_INPUTS    := $(BUILD)/3_place.odb flow/lib/report.tcl flow/lib/layout_image.py flow/lib/pin_access.tcl $(COMMON) $(SDC)
 
 # A stamp holds the hash of a stage's inputs and of its tool's version. It is
@@ -64,6 +73,12 @@ endef
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place:     $(BUILD)/3_place.odb
+scan:      $(BUILD)/4_scan.odb
+cts:       $(BUILD)/5_cts.odb
+groute:    $(BUILD)/6_groute.odb
+droute:    $(BUILD)/7_droute.odb
+final:     $(BUILD)/8_final.odb
+gds:       $(BUILD)/8_final.gds
 report:    $(REPORTS)/3_place.png
 
 $(STAMPS)/1_synth: $(SYNTH_INPUTS) FORCE
@@ -84,6 +99,117 @@ $(STAMPS)/3_place: $(PLACE_INPUTS) FORCE
 $(BUILD)/3_place.odb: $(STAMPS)/3_place
 	$(call run,3_place,$(OPENROAD) flow/lib/place.tcl)
 
+$(STAMPS)/4_scan: $(SCAN_INPUTS) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD)/4_scan.odb: $(STAMPS)/4_scan
+	$(call run,4_scan,$(OPENROAD) flow/lib/scan.tcl)
+
+$(STAMPS)/5_cts: $(CTS_INPUTS) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD)/5_cts.odb: $(STAMPS)/5_cts
+	$(call run,5_cts,$(OPENROAD) flow/lib/cts.tcl)
+
+$(STAMPS)/6_groute: $(GROUTE_INPUTS) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD)/6_groute.odb: $(STAMPS)/6_groute
+	$(call run,6_groute,$(OPENROAD) flow/lib/groute.tcl)
+
+$(STAMPS)/7_droute: $(DROUTE_INPUTS) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD)/7_droute.odb: $(STAMPS)/7_droute
+	$(call run,7_droute,$(OPENROAD) flow/lib/droute.tcl)
+
+$(STAMPS)/8_final: $(FINAL_INPUTS) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD)/8_final.odb: $(STAMPS)/8_final
+	$(call run,8_final,$(OPENROAD) flow/lib/final.tcl)
+
+$(BUILD)/8_final.v $(BUILD)/8_final.def: $(BUILD)/8_final.odb ;
+
+# ============================================================================
+# GDS and timing views
+# ============================================================================
+
+KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS   := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export GDS_PLATFORM_DIR := $(PLATFORM)
+export GDS_LEF_FILES    := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+                           $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+export GDS_LAYOUT_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                           $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+$(STAMPS)/8_final_gds: $(GDS_INPUTS) FORCE
+	$(call stamp,klayout -v)
+
+$(BUILD)/8_final.gds: $(STAMPS)/8_final_gds
+	$(call run,8_final_gds,$(PYTHON) flow/lib/def2gds.py $(BUILD)/8_final.def $@.partial $(DESIGN))
+	@mv $@.partial $@
+
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow typ fast
+VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/8_final.$(mode).$(corner).lib))
+
+views: $(VIEWS) $(BUILD)/8_final.gds
+
+$(BUILD)/8_final.%.lib: $(BUILD)/8_final.odb flow/lib/views.tcl $(SDC)
+	$(call run,8_final_views_$*,MODE=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) $(OPENROAD) flow/lib/views.tcl)
+
+# ============================================================================
+# Own checks on the final design
+# ============================================================================
+
+FINAL := $(BUILD)/8_final
+
+.PHONY: signoff own-checks own-checks-selftest check-scan-flush check-reset-x check-clock-tree check-hold-area check-utilization
+
+check-scan-flush: $(FINAL).v
+	$(PYTHON) scripts/scan_flush.py $(FINAL).v --chains $(REPORTS)/4_scan.chains.rpt
+
+check-reset-x: $(FINAL).v
+	$(PYTHON) scripts/reset_xcheck.py $(FINAL).v
+
+FINAL_ENV := STAGE=8_final SPEF=$(FINAL).%s.spef
+
+check-clock-tree: $(FINAL).odb
+	$(FINAL_ENV) MODE=func $(OPENROAD) scripts/clock_tree.tcl
+	$(FINAL_ENV) MODE=shift $(OPENROAD) scripts/clock_tree.tcl
+
+check-hold-area: $(FINAL).odb
+	STAGE=8_final $(OPENROAD) scripts/hold_area.tcl
+
+check-utilization: $(FINAL).odb
+	STAGE=8_final $(OPENROAD) scripts/utilization.tcl
+
+OWN_CHECKS := check-scan-flush check-reset-x check-clock-tree check-hold-area check-utilization
+
+# each own check fails on its planted faults, on the databases that CI builds
+own-checks-selftest: $(BUILD)/1_synth.v $(BUILD)/$(CI_STAGE).odb
+	$(PYTHON) scripts/reset_xcheck.py $(BUILD)/1_synth.v --selftest
+	$(PYTHON) scripts/scan_flush.py $(BUILD)/$(CI_STAGE).odb --chains $(REPORTS)/$(CI_STAGE).chains.rpt --selftest
+	STAGE=$(CI_STAGE) scripts/report_checks_selftest.sh
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+# The whole sign-off runs on the final database and GDS, then the own
+# checks. Both run to the end, and the target fails if either failed.
+signoff: $(FINAL).odb $(FINAL).gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 $(STAMPS)/3_place_report: $(REPORT_INPUTS) FORCE
 	$(call stamp,openroad -version; klayout -v)
 
@@ -102,14 +228,14 @@ $(REPORTS)/3_place.png: $(STAMPS)/3_place_report
 # an SDC name that matches nothing is reported by the timer as not found
 UNMATCHED := '\[WARNING STA-[0-9]+\].* not found'
 
-ci-place: $(BUILD)/3_place.odb
-	$(call run,3_place_check_func,STAGE=3_place MODE=func $(OPENROAD) flow/lib/check_constraints.tcl)
-	$(call run,3_place_check_shift,STAGE=3_place MODE=shift $(OPENROAD) flow/lib/check_constraints.tcl)
-	@! grep -E $(UNMATCHED) $(LOGS)/3_place_check_func.log $(LOGS)/3_place_check_shift.log
-	$(call run,3_place_check_layout,STAGE=3_place $(OPENROAD) flow/lib/check_layout.tcl)
+ci-place: $(BUILD)/$(CI_STAGE).odb
+	$(call run,$(CI_STAGE)_check_func,STAGE=$(CI_STAGE) MODE=func $(OPENROAD) flow/lib/check_constraints.tcl)
+	$(call run,$(CI_STAGE)_check_shift,STAGE=$(CI_STAGE) MODE=shift $(OPENROAD) flow/lib/check_constraints.tcl)
+	@! grep -E $(UNMATCHED) $(LOGS)/$(CI_STAGE)_check_func.log $(LOGS)/$(CI_STAGE)_check_shift.log
+	$(call run,$(CI_STAGE)_check_layout,STAGE=$(CI_STAGE) $(OPENROAD) flow/lib/check_layout.tcl)
 
-ci-floorplan-check: $(BUILD)/3_place.odb
-	$(call run,3_place_floorplan_check,STAGE=3_place $(OPENROAD) scripts/floorplan_check.tcl)
+ci-floorplan-check: $(BUILD)/$(CI_STAGE).odb
+	$(call run,$(CI_STAGE)_floorplan_check,STAGE=$(CI_STAGE) $(OPENROAD) scripts/floorplan_check.tcl)
 
 clean:
 	rm -rf $(BUILD)
@@ -133,26 +259,27 @@ cases:
 	$(PYTHON) -m model cases --out tests/cases
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function -j $(THREADS)
 
-ci-early: $(BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
+ci-early: $(BUILD)/$(CI_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(CI_STAGE).odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
 
-ci: ci-function ci-place ci-early ci-floorplan-check
+ci: ci-function ci-place ci-early ci-floorplan-check floorplan-check-selftest own-checks-selftest
 
 # Each planted fault must make the floorplan check fail with its own message.
 MUTANTS := macro_moved:u_dl1.is.not.in.column macro_turned:u_soft0.pins.face \
            pin_side:adc_valid.at cell_in_halo:within.the.halo \
            blockage_removed:no.soft.blockage plain_flop:not.a.scan.flop \
-           grid_on_topmetal2:stripe.on.TopMetal2
+           grid_on_topmetal2:stripe.on.TopMetal2 chain_broken:splits.after \
+           lockup_removed:without.a.lockup.latch
 
-floorplan-check-selftest: $(BUILD)/3_place.odb
+floorplan-check-selftest: $(BUILD)/$(CI_STAGE).odb
 	@mkdir -p $(BUILD)/mutants
 	@for entry in $(MUTANTS); do \
 	    name=$${entry%%:*}; message=$$(echo $${entry#*:} | tr . ' '); \
-	    CHECK_DB=$(BUILD)/mutants/$$name.odb STAGE=3_place MUTANT=$$name \
+	    CHECK_DB=$(BUILD)/mutants/$$name.odb STAGE=$(CI_STAGE) MUTANT=$$name \
 	        $(OPENROAD) scripts/floorplan_mutant.tcl > $(BUILD)/mutants/$$name.make.log 2>&1 || exit 1; \
-	    if CHECK_DB=$(BUILD)/mutants/$$name.odb STAGE=3_place \
+	    if CHECK_DB=$(BUILD)/mutants/$$name.odb STAGE=$(CI_STAGE) \
 	        $(OPENROAD) scripts/floorplan_check.tcl > $(BUILD)/mutants/$$name.log 2>&1; then \
 	        echo "$$name: check passed"; exit 1; \
 	    fi; \
@@ -161,6 +288,6 @@ floorplan-check-selftest: $(BUILD)/3_place.odb
 	done
 	@mkdir -p $(BUILD)/mutants/setup
 	@sed 's/^set core_utilization .*/set core_utilization  0.60/' $(BLOCK_DIR)/setup.tcl > $(BUILD)/mutants/setup/setup.tcl
-	@if BLOCK_DIR=$(BUILD)/mutants/setup STAGE=3_place $(OPENROAD) scripts/floorplan_check.tcl \
+	@if BLOCK_DIR=$(BUILD)/mutants/setup STAGE=$(CI_STAGE) $(OPENROAD) scripts/floorplan_check.tcl \
 	    > $(BUILD)/mutants/setup.log 2>&1; then echo "setup: check passed"; exit 1; fi
 	@echo "setup: $$(grep -m1 'setting core_utilization' $(BUILD)/mutants/setup.log)"

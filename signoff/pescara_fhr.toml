@@ -9,8 +9,8 @@ patience = 4
 
 [files]
 synth = "build/pescara_fhr/1_synth.v"
-odb   = "build/pescara_fhr/6_final.odb"
-gds   = "build/pescara_fhr/6_final.gds"
+odb   = "build/pescara_fhr/8_final.odb"
+gds   = "build/pescara_fhr/8_final.gds"
 
 # ============================================================================
 # Modes

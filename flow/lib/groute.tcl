@@ -1,0 +1,45 @@
+# ============================================================================
+# groute.tcl
+# Global routing and antenna repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(BLOCK_DIR)/route.tcl
+
+read_stage 5_cts
+set ::clock_tree_built 1
+read_constraints func
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use [get_lib_cells $dont_use_cells]
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+foreach {layer adjustment} $route_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $report_dir/6_groute.congestion.rpt \
+    -verbose
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_antennas -report_file $report_dir/6_groute.antenna.rpt
+
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+utl::report [format "Setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_stage 6_groute
