@@ -3,13 +3,15 @@
 # pescara_fhr routing, antenna and fill settings
 # ============================================================================
 
-# Metal2 takes most of the pin access, so global routing leaves it the most
-# room, which keeps detailed routing short.
+# The SRAMs block both vertical layers, so every net between the upper and
+# lower bands detours round the middle macro pair through the channel or
+# the east strip. Metal4 and Metal5 are kept nearly whole for that, and
+# Metal2 gives up a fifth to pin access.
 set route_layer_adjustment {
-    Metal2      0.65
-    Metal3      0.50
-    Metal4      0.15
-    Metal5      0.15
+    Metal2      0.20
+    Metal3      0.05
+    Metal4      0.05
+    Metal5      0.05
 }
 
 set antenna_diode         sg13g2_antennanp
