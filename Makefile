@@ -167,7 +167,7 @@ $(BUILD)/8_final.%.lib: $(BUILD)/8_final.odb flow/lib/views.tcl $(SDC)
 
 FINAL := $(BUILD)/8_final
 
-.PHONY: signoff own-checks own-checks-selftest check-scan-flush check-reset-x check-clock-tree check-hold-area check-utilization
+.PHONY: signoff own-checks own-checks-selftest check-scan-flush check-reset-x check-clock-tree check-hold-area check-utilization check-idle-ratio
 
 check-scan-flush: $(FINAL).v
 	$(PYTHON) scripts/scan_flush.py $(FINAL).v --chains $(REPORTS)/4_scan.chains.rpt
@@ -187,7 +187,10 @@ check-hold-area: $(FINAL).odb
 check-utilization: $(FINAL).odb
 	STAGE=8_final $(OPENROAD) scripts/utilization.tcl
 
-OWN_CHECKS := check-scan-flush check-reset-x check-clock-tree check-hold-area check-utilization
+check-idle-ratio: $(FINAL).odb
+	scripts/idle_ratio.sh -n $(FINAL).v -s $(FINAL).typ.spef $(FINAL).odb
+
+OWN_CHECKS := check-scan-flush check-reset-x check-clock-tree check-hold-area check-utilization check-idle-ratio
 
 # each own check fails on its planted faults, on the databases that CI builds
 own-checks-selftest: $(BUILD)/1_synth.v $(BUILD)/$(CI_STAGE).odb
