@@ -63,6 +63,12 @@ set_input_delay  {*}$core_outside -min 0.0  [get_ports m_axis_tready]
 set_output_delay {*}$core_outside -max 3.75 [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid}]
 set_output_delay {*}$core_outside -min 0.0  [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid}]
 
+# scan_in reaches the first flop of each chain, which ignores it while
+# scan_en is 0. The tester holds it, and it is timed against clk_core with
+# the share of the period that shift gives it.
+set_input_delay  {*}$core_outside -max 3.333 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0.0   [get_ports {scan_in[*]}]
+
 # ============================================================================
 # pclk: APB, east
 # ============================================================================

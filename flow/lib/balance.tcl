@@ -92,6 +92,27 @@ proc balance_clock_tree {macro_offset report} {
     set block [ord::get_db_block]
     set channel [open $report w]
 
+    # The tree builder leaves a chain's buffers in one heap at its root,
+    # which legalization spreads over both sides of a macro pair, so that
+    # routed hops detour round the macros. Each chain is moved to the cell
+    # that it drives and legalized there.
+    foreach chain [balancing_chains $block] {
+        set load ""
+        foreach term [[[[lindex $chain end] findITerm X] getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                set load [$term getInst]
+            }
+        }
+        if {$load eq ""} continue
+        lassign [$load getLocation] x y
+        foreach inst $chain {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+
     # the registers that no chain delays set the level
     set chains [balancing_chains $block]
     set delayed {}
@@ -154,4 +175,5 @@ proc balance_clock_tree {macro_offset report} {
         }
     }
     close $channel
+
 }

@@ -11,8 +11,6 @@ read_stage 6_groute
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 detailed_route \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] \
     -droute_end_iter $droute_end_iteration \
     -output_drc $report_dir/7_droute.drc.rpt \
     -verbose 1
