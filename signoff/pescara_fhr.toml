@@ -174,9 +174,10 @@ load_ff   = 20
 
 # scan ports in the functional mode, and the resets in scan shift
 [[timing.port]]
-name   = "scan_*"
-modes  = ["func"]
-driver = "sg13g2_buf_2"
+name     = "scan_*"
+modes    = ["func"]
+input_ns = [0.0, 3.333]
+driver   = "sg13g2_buf_2"
 
 [[timing.port]]
 name     = "rst_*"

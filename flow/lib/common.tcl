@@ -36,8 +36,10 @@ proc read_stage {name} {
     read_db $::build_dir/$name.odb
 }
 
-# the platform's layer resistances and capacitances, as the flow's estimate
+# the platform's layer resistances and capacitances, as the flow's estimate;
+# the SDC's flow-only exceptions apply in the flow's sessions
 proc read_constraints {mode} {
+    set ::flow_exceptions 1
     read_sdc [dict get $::sdc_modes $mode]
     source $::platform_dir/setRC.tcl
 }
