@@ -60,3 +60,10 @@ Records:
 - estimates.rst: first estimates of the idle ratio, the SRAM input hold
   cells and the macro grid
 - bench.rst: the testbench runs and the function checks of the sign-off
+- clock_tree.rst: the first clock trees, the balancing chains and the
+  insertion delay
+- route-1.rst: the first routed run, its global routing and the whole
+  sign-off
+- rtl_freeze.rst: the RTL freeze and the outline it gives
+- scan_flush.rst, reset_xcheck.rst, own_checks.rst, idle_ratio.rst: the
+  own checks, their planted faults and their runs

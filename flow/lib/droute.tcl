@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(BLOCK_DIR)/route.tcl
 
 read_stage 6_groute
+set_thread_count $droute_threads
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

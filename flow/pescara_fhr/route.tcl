@@ -23,6 +23,10 @@ set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
 
 set droute_end_iteration  64
 
+# detailed routing is most of the run and has the machine to itself, so it
+# takes a thread count of its own, fixed so that its result repeats
+set droute_threads        14
+
 # wire resistance and capacitance against nominal at the slow and fast corners
 set rc_corner_factors {
     slow        1.11
