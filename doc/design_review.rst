@@ -67,22 +67,27 @@ worked out and the units were first tested.
        every address, data and mask pin needs a delay cell.
      - serious
      - One delay cell per SRAM input pin is budgeted and reported apart.
-     - hold-buffer script after clock tree synthesis (not yet run)
+     - hold-area script (scripts/hold_area.tcl), run on the global-route
+       database of route-1: SRAM input cells 849 um2, 1.06% in all,
+       before the hold repair on the routes (runs/route-1.rst)
    * - R6
      - About 4,000 cells stayed clocked on ungated branches, for an idle
        ratio of 24% to 49%.
      - serious
      - Register banks outside the gated branches are gated by their load
        enables in synthesis (8.1).
-     - idle estimate from the first placed netlist (runs/), idle-ratio
-       script on routed runs
+     - idle-ratio script (scripts/idle_ratio.sh) on the placed netlist:
+       23.3%, 13.2% with frame_ctrl gated, which the flow now does
+       (runs/idle_ratio.rst); not yet run on a routed netlist
    * - R7
      - u_trace did not fit the east strip unturned, and turned its Metal4
        supply bars run parallel to the Metal5 stripes.
      - serious
      - u_trace is turned in the north-east corner with its own TopMetal1
        grid and stacked vias to Metal4 (9).
-     - floorplan run, grid check on every macro supply pin, early sign-off
+     - floorplan run, grid check on every macro supply pin, early sign-off;
+       the sign-off's macros, grid and routing checks need the final
+       database, which no run has reached yet
    * - R8
      - The budgets left out the scan flop's setup and the macro strobe
        setup.

@@ -9,9 +9,11 @@ Runs
 
 Every implementation run that decided something is listed below with the
 commit of its RTL and flow. Timing is at the slow corner (1.08 V, 125 C)
-with 5% derate and 0.25 ns of setup uncertainty; before clock tree
-synthesis the clocks are ideal, so hold figures are not yet meaningful.
-Overflow and DRC need a routed database, which no run has yet.
+with 5% derate and 0.25 ns of setup uncertainty, and hold at the fast
+corner; before clock tree synthesis the clocks are ideal, so hold figures
+are not yet meaningful. Parasitics are estimated, from placement up to the
+clock tree stage and from the global routes after it. DRC is the detailed
+router's own violation count, since no run has reached a GDS.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +54,33 @@ Overflow and DRC need a routed database, which no run has yet.
      - not routed
      - not run
      - 1,080,849
+   * - route-1, clock tree stage
+     - 04136a9
+     - clock trees, setup and hold repair
+     - -0.037
+     - -0.050
+     - +0.080
+     - not routed
+     - not run
+     - not read
+   * - route-1, global route
+     - 04136a9
+     - global route; detailed route started
+     - -6.405 (stage's own figure)
+     - -3,324
+     - -2.147
+     - 0
+     - 53,840 after the second round, not finished
+     - 1,175,116
+   * - route-2, chains gathered, repair on the routes
+     - 7232b53
+     - clock tree stage, stopped in hold repair after 90 minutes
+     - +0.054 after setup repair
+     - 0.000
+     - -0.788 before hold repair
+     - not routed
+     - not run
+     - not read
 
 Records:
 
