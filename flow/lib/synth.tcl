@@ -37,6 +37,12 @@ setattr -set keep 1 t:RM_IHPSG13_*
 # Generic synthesis
 # ============================================================================
 
+# Register arrays become one register per word before any pass can join
+# words, so that the netlist's registers keep the RTL's names.
+yosys proc
+yosys memory_collect
+yosys memory_map
+
 scratchpad -set flatten.separator /
 synth -top $design_name -flatten -hieropt
 
