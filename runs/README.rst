@@ -70,7 +70,7 @@ router's own violation count, since no run has reached a GDS.
      - -3,324
      - -2.147
      - 0
-     - 53,840 after the second round, not finished
+     - 248 after the twelfth round, not finished
      - 1,175,116
    * - route-2, chains gathered, repair on the routes
      - 7232b53

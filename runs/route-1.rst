@@ -42,7 +42,8 @@ Stage              Time (s)  Result
                              setup -6.405 ns, TNS -3,324 ns, hold -2.147 ns
                              (global-route estimate, as the stage printed it)
 7_droute                  -  started; 71,129 violations after the first
-                             round, 53,840 after the second
+                             round, 50,866 after the third, 2,063 after the
+                             sixth, 248 after the twelfth; not finished
 =================  ========  ==================================================
 
 A separate OpenROAD session on 6_groute.odb, with the guides read back from
@@ -110,9 +111,11 @@ where the RTL's words have five and six bits.
 The check then pairs registers by name wrongly and reports 727 registers
 whose next states differ, 24 RTL registers without a partner and 19
 netlist registers without one. equiv against the synthesized netlist and
-gatesim on the netlists pass. Mapping each array to registers before the
-memory passes of synthesis should keep the names; that has not been
-tried.
+gatesim on the netlists pass. Commit a745256 maps each array to registers
+before the memory passes of synthesis (proc,
+memory_collect and memory_map ahead of synthesis), and the rtl check then
+passes on a floorplan database of that synthesis, with 12 of 22,141 compare
+points resting on random cycles.
 
 4. Own checks
 =============
@@ -150,7 +153,7 @@ repair on the routes that 7232b53 adds, and before detailed routing.
 - Hold on the global routes (-2.147 ns in route-1), and the slow hold
   repair of route-2.
 - clk_core insertion and skew at slow and typical (runs/clock_tree.rst).
-- The rtl check's register naming (section 3).
+- The rtl check on a final netlist of the new synthesis (section 3).
 - The idle ratio on the final netlist, with frame_ctrl gated.
 - Antenna diodes beside the SRAM pins, which the sign-off does not judge,
   have not been placed.

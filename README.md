@@ -28,14 +28,14 @@ estimate, from placement or global routes.
 | Target | Specification | Measured | Commit and run |
 |---|---|---|---|
 | Sustained rate | one frame every 30,720 cycles | 12,431 cycles from a frame's last sample to the end of its detection | 5232902, test=workload |
-| Size | about 31,000 cells | 65,290 cells synthesized, MATCHER_ENTRIES = 24 | 04136a9, route-1 |
+| Size | about 31,000 cells | 65,180 cells synthesized, MATCHER_ENTRIES = 24 | a745256, synthesis |
 | Setup at slow, 5% OCV | no negative slack | -0.037 ns after the clock tree stage; -6.405 ns as the global route stage printed it (-0.652 ns read again from its database) | 04136a9, route-1 |
 | Hold, every corner and mode | no negative slack | +0.080 ns after the clock tree stage; -2.147 ns on the global routes | 04136a9, route-1 |
 | clk_core insertion and skew | 3.0 ns, 0.6 ns | 4.886 and 0.911 ns at slow, 3.458 and 0.729 at typical, 2.602 and 0.593 at fast (estimate) | 04136a9, route-1 |
 | clk_adc and pclk insertion and skew | 2.7 ns, 0.5 ns | 1.480 and 0.131 ns, 1.447 and 0.055 ns at slow (estimate) | 04136a9, route-1 |
 | Hold-buffer area | at most 8% in each domain | 1.06% of cell area, worst domain pclk 2.46%, SRAM inputs 849 um2, before hold repair on the routes | 04136a9, route-1 |
 | Idle power ratio | at most 15% | 23.3% (estimate, placed, no clock tree); 13.2% in a trial with frame_ctrl gated, which is now in the flow | ddad0f4, runs/idle_ratio.rst |
-| Outline | 3:2, 52% at the start | core 2,500.32 x 1,666.98 um, 52.0% at the start, 60.1% after global routing | 04136a9, route-1 |
+| Outline | 3:2, 52% at the start | core 2,495.04 x 1,663.20 um, 52.1% at the start (a745256); 60.1% after global routing in route-1 | a745256; 04136a9, route-1 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check | be54b66, CI |
 | Scan | eight chains, lockups at branch changes | 8 chains of 800 to 804 flops, 48 lockups; the flush passes on the scan database | be54b66, CI |
 | Static IR drop | 3% per rail | not measured: no final database | |
@@ -51,16 +51,16 @@ run has yet reached a final database and GDS. The flow has every stage to
 GDS as make targets, CI takes the design through scan stitching with its
 checks, and the own checks have their figures on the saved databases.
 
-The RTL is frozen at commit e1d5286 (runs/rtl_freeze.rst): 65,290
-synthesized cells of 831,873 um2 and ten macros of 1,331,028 um2 give, at
-52% utilization and 3:2, a core of 2,500.32 x 1,666.98 um and a die of
-2,520.48 x 1,689.66 um. Later RTL changes need a reason from a report, a
+The RTL is frozen at commit e1d5286 (runs/rtl_freeze.rst). With the flow
+of a745256, 65,180 synthesized cells of 831,255 um2 and ten macros of
+1,331,028 um2 give, at 52% utilization and 3:2, a core of 2,495.04 x
+1,663.20 um and a die of 2,515.20 x 1,685.88 um. Later RTL changes need a reason from a report, a
 review finding or a failing test, written in the commit.
 
 Open items:
 
-- Detailed routing of route-1 had not ended: 50,866 violations after its
-  third round. Fill, GDS, the timing views and the whole `signoff run` are
+- Detailed routing of route-1 had not ended: 248 violations after its
+  twelfth round. Fill, GDS, the timing views and the whole `signoff run` are
   still to come.
 - Hold on the global routes (-2.147 ns in route-1) came from a clock
   balancing chain spread over both sides of the middle macro pair. Commit
@@ -69,9 +69,10 @@ Open items:
   after 90 minutes (route-2).
 - clk_core insertion and skew miss 3.0 ns and 0.6 ns at slow and typical
   (runs/clock_tree.rst).
-- The sign-off's rtl check fails on register names, since synthesis
-  collects the combiner's and decoder's small register arrays into wide
-  words (runs/route-1.rst); equiv and gatesim pass.
+- The sign-off's rtl check failed on register names, since synthesis
+  collected the combiner's and decoder's small register arrays into wide
+  words (runs/route-1.rst). Commit a745256 maps the arrays first, and rtl
+  passes on its floorplan database; route-1 predates it.
 - The idle ratio has been measured only on a placed netlist without the
   frame_ctrl gates.
 - The block is about twice its planned size, mostly the matcher (about
@@ -79,7 +80,7 @@ Open items:
 - The design review's R4 pause of ten hop slots is run as a 16-frame
   pause, since the full length takes over ten minutes of simulation.
 - signoff/pending lists the locked size figure, which gives 62,000 planned
-  cells where the requirements plan about 31,000, and the rtl check.
+  cells where the requirements plan about 31,000.
 
 ## Use
 
