@@ -1,13 +1,13 @@
 # ============================================================================
 # balance.tcl
-# Trim the tree builder's balancing chains to measured arrivals
+# Clock branch balancing by measured arrivals
 # ============================================================================
 
-# The tree builder balances each branch with a chain of delay buffers from
-# its own estimate, which lands the ungated registers up to 1 ns after the
-# gated ones. Each chain is shortened here until the sinks behind it arrive
-# at the mean of the registers that no chain delays, and macro clock pins
-# by the planned offset before that.
+# The tree builder balances branches with delay chains from its own
+# estimate. Its chains are tapped part way, so that gated and ungated
+# registers share them, and the result lands the sinks up to 2 ns apart.
+# They are removed here, the branches are measured bare, and each branch
+# that arrives early gets a chain of its own at its head.
 
 proc clock_sink_pin {term} {
     set inst   [$term getInst]
@@ -22,25 +22,21 @@ proc clock_sink_pin {term} {
     return ""
 }
 
-# sinks reachable from a net through buffers and clock gates, stopping at
-# the head of another balancing chain
-proc chain_sinks {net} {
+# registers and macro clock pins below a cell, through buffers, gates and muxes
+proc sinks_below {inst} {
     set sinks {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} continue
-            set kind [clock_sink_pin $term]
-            if {$kind ne ""} {
-                lappend sinks [list $kind [$term getInst] [[$term getMTerm] getName]]
-                continue
-            }
-            set inst [$term getInst]
-            if {[string match delaybuf_* [$inst getName]]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
+    set cells [list $inst]
+    while {[llength $cells]} {
+        set cells [lassign $cells cell]
+        foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach term [[$output getNet] getITerms] {
+                if {![$term isInputSignal]} continue
+                set kind [clock_sink_pin $term]
+                if {$kind ne ""} {
+                    lappend sinks [list $kind [[$term getInst] getName]/[[$term getMTerm] getName]]
+                } elseif {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|mux2)_} [[[$term getInst] getMaster] getName]]} {
+                    lappend cells [$term getInst]
                 }
             }
         }
@@ -52,128 +48,185 @@ proc mean_arrival {sinks kind} {
     set total 0.0
     set count 0
     foreach sink $sinks {
-        lassign $sink sink_kind inst pin
+        lassign $sink sink_kind pin
         if {$sink_kind ne $kind} continue
-        set total [expr {$total + [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]}]
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
         incr count
     }
     return [expr {$count ? $total / $count : ""}]
 }
 
-# chains as lists of delay buffers, from the root side
-proc balancing_chains {block} {
-    set chains {}
-    foreach inst [$block getInsts] {
-        if {![string match delaybuf_* [$inst getName]]} continue
-        set driver [[[$inst findITerm A] getNet] getFirstOutput]
-        if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} continue
-        set chain [list $inst]
-        while 1 {
-            set next ""
-            foreach term [[[[lindex $chain end] findITerm X] getNet] getITerms] {
-                if {[$term isInputSignal] && [string match delaybuf_* [[$term getInst] getName]]} {
-                    set next [$term getInst]
-                }
+# The head of a branch is the input where the trunk of a domain root ends:
+# a branch gate, a load-enable gate, the root of a register group, or a
+# sink that the trunk drives directly.
+proc branch_heads {root} {
+    set trunk_net [[$root findITerm X] getNet]
+    set heads {}
+    set nets [list $trunk_net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set name [$inst getName]
+            if {[string match clkbuf_*_[$trunk_net getName] $name] && ![string match clkbuf_regs_* $name]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend heads $term
             }
-            if {$next eq ""} break
-            lappend chain $next
         }
-        lappend chains $chain
     }
-    return $chains
+    return $heads
 }
 
-# the clock of a domain root, from the branch that a clock net belongs to
-proc clock_domain {net} {
-    return [dict get $::clock_of_branch [clock_branch $net]]
+# the mean arrival of a head's registers, or of its macros if it has none
+proc head_arrival {term macro_offset} {
+    set kind [clock_sink_pin $term]
+    if {$kind ne ""} {
+        set sinks [list [list $kind [[$term getInst] getName]/[[$term getMTerm] getName]]]
+    } else {
+        set sinks [sinks_below [$term getInst]]
+    }
+    set mean [mean_arrival $sinks register]
+    if {$mean ne ""} {
+        return [list register $mean]
+    }
+    set mean [mean_arrival $sinks macro]
+    if {$mean ne ""} {
+        return [list macro [expr {$mean + $macro_offset}]]
+    }
+    return ""
 }
 
-proc balance_clock_tree {macro_offset report} {
+# a chain of delay buffers ahead of some pins, placed at the first of them
+proc insert_chain {clock pins count cell} {
+    if {$count <= 0} return
+    set inst [[sta::sta_to_db_pin [lindex $pins 0]] getInst]
+    lassign [$inst getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set index 0} {$index < $count} {incr index} {
+        set name delaybuf_${clock}_[incr ::balance_buffer_count]
+        insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+            -buffer_name $name -net_name ${name}_net
+    }
+}
+
+# Each branch gate drives one strong buffer beside it, since the gate cell
+# is weak and the tree's first buffer can stand far away.
+proc buffer_branch_gates {patterns cell} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\/ /} [$inst getName]]
+        foreach pattern $patterns {
+            if {![string match $pattern $name]} continue
+            set output [$inst findITerm GCLK]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $cell -net [get_nets [[$output getNet] getName]] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name [string map {/ _} $name]_drive
+        }
+    }
+}
+
+proc balance_clock_tree {roots macro_offset delay_cell report} {
     set block [ord::get_db_block]
     set channel [open $report w]
 
-    # The tree builder leaves a chain's buffers in one heap at its root,
-    # which legalization spreads over both sides of a macro pair, so that
-    # routed hops detour round the macros. Each chain is moved to the cell
-    # that it drives and legalized there.
-    foreach chain [balancing_chains $block] {
-        set load ""
-        foreach term [[[[lindex $chain end] findITerm X] getNet] getITerms] {
-            if {[$term isInputSignal]} {
-                set load [$term getInst]
-            }
-        }
-        if {$load eq ""} continue
-        lassign [$load getLocation] x y
-        foreach inst $chain {
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-        }
+    # the tree builder's chains
+    set chains [lmap inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        $inst getName
+    }]
+    puts $channel "[llength $chains] delay buffers of the tree builder removed"
+    if {[llength $chains]} {
+        remove_buffers {*}$chains
     }
-    detailed_placement
     estimate_parasitics -placement
 
-    # the registers that no chain delays set the level
-    set chains [balancing_chains $block]
-    set delayed {}
-    foreach chain $chains {
-        foreach sink [chain_sinks [[[lindex $chain end] findITerm X] getNet]] {
-            dict set delayed [lindex $sink 1] 1
-        }
-    }
-    set totals {}
-    set counts {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $::scan_cell || [dict exists $delayed $inst]} continue
-        set clock [clock_domain [[$inst findITerm CLK] getNet]]
-        dict set totals $clock [expr {([dict exists $totals $clock] ? [dict get $totals $clock] : 0.0) \
-            + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-        dict incr counts $clock
-    }
-    set levels {}
-    dict for {clock total} $totals {
-        dict set levels $clock [expr {$total / [dict get $counts $clock]}]
-        puts $channel [format "%-8s level %.3f ns over %d registers behind no chain" \
-            $clock [dict get $levels $clock] [dict get $counts $clock]]
-    }
+    foreach {root clock} $roots {
+        set heads [branch_heads $root]
+        utl::info FLW 1 "[$root getName]: [llength $heads] branch heads"
 
-    # chains nearer the root go first, since they move the ones below them
-    set ordered {}
-    foreach chain $chains {
-        set head [[lindex $chain 0] getName]/A
-        lappend ordered [list [get_property [get_pins $head] arrival_max_rise] $chain]
-    }
-    foreach item [lsort -real -index 0 $ordered] {
-        set chain [lindex $item 1]
-        set sinks [chain_sinks [[[lindex $chain end] findITerm X] getNet]]
-        regexp {^delaybuf_\d+_(.+)$} [[lindex $chain 0] getName] -> clock
-        if {![dict exists $levels $clock]} {
-            error "balancing chain [[lindex $chain 0] getName] is on no known clock"
+        # The latest branch sets the level. The step of a chain buffer is
+        # measured after each pass, and the next pass mends the rounding.
+        set step 0.13
+        for {set pass 0} {$pass < 3} {incr pass} {
+            set arrivals {}
+            set level ""
+            foreach term $heads {
+                set arrival [head_arrival $term $macro_offset]
+                if {$arrival eq ""} continue
+                dict set arrivals $term $arrival
+                set time [lindex $arrival 1]
+                if {$level eq "" || $time > $level} {
+                    set level $time
+                }
+            }
+            puts $channel [format "%-8s pass %d: level %.3f ns over %d branch heads, step %.3f ns" \
+                $clock $pass $level [dict size $arrivals] $step]
+            flush $channel
+            # Heads on one net share the common part of their chains, so
+            # that a leaf of the trunk drives one chain and not eight.
+            set groups {}
+            dict for {term arrival} $arrivals {
+                lassign $arrival kind time
+                set count [expr {int(floor(($level - $time) / $step + ($pass ? 0.5 : 0.0)))}]
+                if {$count <= 0} continue
+                dict lappend groups [[$term getNet] getName] [list $term $count $time $kind]
+            }
+            set inserted 0
+            set chains {}
+            dict for {net members} $groups {
+                set common [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]
+                set pins [lmap member $members {
+                    set term [lindex $member 0]
+                    get_pins [[$term getInst] getName]/[[$term getMTerm] getName]
+                }]
+                if {[llength $members] > 1} {
+                    insert_chain $clock $pins $common $delay_cell
+                } else {
+                    set common 0
+                }
+                foreach member $members pin $pins {
+                    lassign $member term count time kind
+                    insert_chain $clock [list $pin] [expr {$count - $common}] $delay_cell
+                    incr inserted $count
+                    lappend chains $term $count $time
+                    puts $channel [format "  %-44s %-8s %.3f ns, %2d buffers, %2d shared" \
+                        [[$term getInst] getName]/[[$term getMTerm] getName] $kind $time $count $common]
+                }
+                flush $channel
+            }
+            if {$inserted} {
+                estimate_parasitics -placement
+                set steps {}
+                foreach {term count time} $chains {
+                    lappend steps [expr {([lindex [head_arrival $term $macro_offset] 1] - $time) / $count}]
+                }
+            }
+            if {!$inserted} break
+            set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+            set heads [branch_heads $root]
         }
-        set level [dict get $levels $clock]
-        set kind register
-        set mean [mean_arrival $sinks register]
-        set target $level
-        if {$mean eq ""} {
-            set kind macro
-            set mean [mean_arrival $sinks macro]
-            set target [expr {$level - $macro_offset}]
+
+        # The tree builder clusters macros apart, so their leaves arrive
+        # early. Each macro clock pin gets a chain of its own up to the
+        # planned offset before the registers of its clock. A buffer there
+        # steps about a quarter more than on the trunk, for the pin's load.
+        set sinks [sinks_below $root]
+        set target [expr {[mean_arrival $sinks register] - $macro_offset}]
+        set count 0
+        foreach sink $sinks {
+            lassign $sink kind pin
+            if {$kind ne "macro"} continue
+            set arrival [get_property [get_pins $pin] arrival_max_rise]
+            set count [expr {int(floor(($target - $arrival) / (1.25 * $step)))}]
+            puts $channel [format "  %-44s macro    %.3f ns, target %.3f ns, %2d buffers" $pin $arrival $target [expr {max(0, $count)}]]
+            insert_chain $clock [list [get_pins $pin]] $count $delay_cell
         }
-        if {$mean eq ""} {
-            puts $channel [format "chain of %2d at %s: no sinks of its own, kept" [llength $chain] [[lindex $chain 0] getName]]
-            continue
-        }
-        set head [[lindex $chain 0] getName]/A
-        set tail [[lindex $chain end] getName]/X
-        set step [expr {([get_property [get_pins $tail] arrival_max_rise] - [get_property [get_pins $head] arrival_max_rise]) / [llength $chain]}]
-        set remove [expr {min([llength $chain], max(0, int(round(($mean - $target) / $step))))}]
-        puts $channel [format "chain of %2d at %-24s %-8s mean %.3f target %.3f step %.3f: %d removed" \
-            [llength $chain] [[lindex $chain 0] getName] $kind $mean $target $step $remove]
-        if {$remove} {
-            remove_buffers {*}[lmap inst [lrange $chain 0 [expr {$remove - 1}]] { $inst getName }]
-            estimate_parasitics -placement
-        }
+        estimate_parasitics -placement
     }
     close $channel
-
+    detailed_placement
+    estimate_parasitics -placement
 }

@@ -40,8 +40,13 @@ read_constraints func
 estimate_parasitics -placement
 detailed_placement
 
+buffer_branch_gates $clock_branch_gates $clock_root_buffer
 estimate_parasitics -placement
-balance_clock_tree $macro_clock_offset $report_dir/5_cts.balance.rpt
+set roots {}
+foreach {name clock} $clock_roots {
+    lappend roots [[ord::get_db_block] findInst [string map {/ \\/} $name]] $clock
+}
+balance_clock_tree $roots $macro_clock_offset $clock_delay_cell $report_dir/5_cts.balance.rpt
 write_db $build_dir/5_cts.tree.odb
 
 report_clock_latency -clocks {clk_core clk_adc pclk} -include_internal_latency > $report_dir/5_cts.latency.rpt

@@ -15,9 +15,19 @@ set clock_targets {
 set macro_clock_offset 0.3
 
 # The kit's fanout limit of 8 binds the tree too, so leaves are clustered by
-# eight at most, and the root buffers repeat every 100 um.
+# eight at most. Root buffers every 200 um keep a branch that spans the die
+# to about ten stages.
 set clock_buffers          {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set clock_root_buffer      sg13g2_buf_16
 set clock_cluster_size     8
 set clock_cluster_diameter 50
-set clock_buffer_distance  100
+set clock_buffer_distance  200
+
+# domain roots, whose branches are balanced after the tree is built
+set clock_roots {
+    u_core_clk_mux/u_mux    clk_core
+    u_adc_clk_mux/u_mux     clk_adc
+    u_apb_clk_mux/u_mux     pclk
+}
+set clock_delay_cell sg13g2_buf_4
+set clock_branch_gates {u_chan_gate/* u_capture_gate/* u_matcher_gate/* u_decoder_gate/*}
