@@ -42,8 +42,9 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/lib/floorplan.tcl $(BLOCK_DIR)/floor
 PLACE_INPUTS     := $(BUILD)/2_floorplan.odb flow/lib/place.tcl $(COMMON) $(SDC)
 SCAN_INPUTS      := $(BUILD)/3_place.odb flow/lib/scan.tcl flow/lib/clock_branch.tcl $(BLOCK_DIR)/scan.tcl $(COMMON) $(SDC)
 CTS_INPUTS       := $(BUILD)/4_scan.odb flow/lib/cts.tcl flow/lib/balance.tcl flow/lib/clock_branch.tcl $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/eco.tcl $(COMMON) $(SDC)
-GROUTE_INPUTS    := $(BUILD)/5_cts.odb flow/lib/groute.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/eco.tcl $(COMMON) $(SDC)
-DROUTE_INPUTS    := $(BUILD)/6_groute.odb flow/lib/droute.tcl $(BLOCK_DIR)/route.tcl $(COMMON)
+ROUTES_INPUTS    := $(BUILD)/5_cts.odb flow/lib/groute.tcl $(BLOCK_DIR)/route.tcl $(COMMON) $(SDC)
+GROUTE_INPUTS    := $(BUILD)/6_groute.routes.odb flow/lib/antenna.tcl $(BLOCK_DIR)/route.tcl $(COMMON) $(SDC)
+DROUTE_INPUTS    := $(BUILD)/6_groute.odb flow/lib/droute.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/droute.tcl $(COMMON)
 FINAL_INPUTS     := $(BUILD)/7_droute.odb flow/lib/final.tcl $(BLOCK_DIR)/route.tcl $(COMMON)
 GDS_INPUTS       := $(BUILD)/8_final.odb flow/lib/def2gds.py
 REPORT_INPUTS    := $(BUILD)/3_place.odb flow/lib/report.tcl flow/lib/layout_image.py flow/lib/pin_access.tcl $(COMMON) $(SDC)
@@ -111,11 +112,17 @@ $(STAMPS)/5_cts: $(CTS_INPUTS) FORCE
 $(BUILD)/5_cts.odb: $(STAMPS)/5_cts
 	$(call run,5_cts,$(OPENROAD) flow/lib/cts.tcl)
 
+$(STAMPS)/6_groute_routes: $(ROUTES_INPUTS) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD)/6_groute.routes.odb: $(STAMPS)/6_groute_routes
+	$(call run,6_groute_routes,$(OPENROAD) flow/lib/groute.tcl)
+
 $(STAMPS)/6_groute: $(GROUTE_INPUTS) FORCE
 	$(call stamp,openroad -version)
 
 $(BUILD)/6_groute.odb: $(STAMPS)/6_groute
-	$(call run,6_groute,$(OPENROAD) flow/lib/groute.tcl)
+	$(call run,6_groute,$(OPENROAD) flow/lib/antenna.tcl)
 
 $(STAMPS)/7_droute: $(DROUTE_INPUTS) FORCE
 	$(call stamp,openroad -version)

@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(BLOCK_DIR)/route.tcl
+source $::env(BLOCK_DIR)/droute.tcl
 
 read_stage 6_groute
 set_thread_count $droute_threads

@@ -21,14 +21,6 @@ set antenna_ratio_margin  30
 # decap cells break rule M1.b on this kit, so the rows get plain fill
 set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
 
-# In run route-1 the rounds after the eleventh left 248 violations as they
-# were, at seven minutes a round, so the router stops after the fourteenth.
-set droute_end_iteration  14
-
-# detailed routing is most of the run and has the machine to itself, so it
-# takes a thread count of its own, fixed so that its result repeats
-set droute_threads        14
-
 # wire resistance and capacitance against nominal at the slow and fast corners
 set rc_corner_factors {
     slow        1.11
