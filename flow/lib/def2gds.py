@@ -29,8 +29,13 @@ def main():
     for cell in routed.each_cell():
         if cell.cell_index() != top_index and not cell.name.startswith("VIA"):
             cell.clear()
+    # some SRAM layouts hold empty cells of their own, which stay empty
+    empty_in_kit = set()
     for name in layout_files:
         routed.read(name)
+        kit = db.Layout()
+        kit.read(name)
+        empty_in_kit.update(cell.name for cell in kit.each_cell() if cell.is_empty())
 
     result = db.Layout()
     result.dbu = routed.dbu
@@ -38,7 +43,7 @@ def main():
 
     errors = 0
     for cell in result.each_cell():
-        if cell.is_empty():
+        if cell.is_empty() and cell.name not in empty_in_kit:
             print(f"ERROR: cell {cell.name} has no layout")
             errors += 1
         elif cell.name != top and cell.parent_cells() == 0:
@@ -47,7 +52,9 @@ def main():
     if errors:
         sys.exit(1)
 
-    result.write(gds_file)
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    result.write(gds_file, save_options)
     print(f"{gds_file}: {sum(1 for _ in result.each_cell())} cells")
 
 
