@@ -12,8 +12,8 @@ commit of its RTL and flow. Timing is at the slow corner (1.08 V, 125 C)
 with 5% derate and 0.25 ns of setup uncertainty, and hold at the fast
 corner; before clock tree synthesis the clocks are ideal, so hold figures
 are not yet meaningful. Parasitics are estimated, from placement up to the
-clock tree stage and from the global routes after it. DRC is the detailed
-router's own violation count, since no run has reached a GDS.
+clock tree stage and from the global routes after it, and extracted on a
+final database. DRC is the detailed router's own violation count.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +81,33 @@ router's own violation count, since no run has reached a GDS.
      - not routed
      - not run
      - not read
+   * - route-3, clock tree stage
+     - ad486e9 (RTL e1d5286)
+     - clock trees, setup and hold repair
+     - +0.028
+     - 0.000
+     - +0.080
+     - not routed
+     - not run
+     - not read
+   * - route-3, global route
+     - ad486e9
+     - global route, antenna repair
+     - -11.843
+     - -443.0
+     - -2.147
+     - 86
+     - not run
+     - not read
+   * - route-3, final (sign-off, extracted)
+     - ad486e9, GDS by 610c9b0
+     - GDS; whole sign-off started
+     - -17.76
+     - -1,015
+     - -0.46 func, -3.29 shift
+     - 86 (global route)
+     - 4,337 router violations; sign-off drc running
+     - 1,155,758
 
 Records:
 
@@ -91,8 +118,9 @@ Records:
 - bench.rst: the testbench runs and the function checks of the sign-off
 - clock_tree.rst: the first clock trees, the balancing chains and the
   insertion delay
-- route-1.rst: the first routed run, its global routing and the whole
-  sign-off
+- route-1.rst: the first routed run and its global routing
+- route-3.rst: the branch balancing from bare arrivals, the detours round
+  the macro band, detailed routing, GDS and the whole sign-off
 - rtl_freeze.rst: the RTL freeze and the outline it gives
 - scan_flush.rst, reset_xcheck.rst, own_checks.rst, idle_ratio.rst: the
   own checks, their planted faults and their runs

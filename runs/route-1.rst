@@ -146,6 +146,11 @@ idle ratio         3_place (ddad0f4)             fail, 23.3% (estimate, no clock
 The hold figures are those of the global-route database, before the hold
 repair on the routes that 7232b53 adds, and before detailed routing.
 
+The detailed routing of route-1 was started again from its global-route
+database in a later session, at 8 threads, and stopped after its first
+round to free the machine for run route-3 (runs/route-3.rst), which
+replaces it.
+
 5. Open
 =======
 

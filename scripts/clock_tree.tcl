@@ -83,10 +83,36 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
         read_spef -name $corner -corner $corner [dict get $spef_files $corner]
 
         # a SPEF that misses nets would leave them at pin loads alone
-        with_output_to_variable annotation [list report_parasitic_annotation -name $corner]
-        regexp {Found (\d+) unannotated} $annotation -> missing
-        regexp {Found (\d+) partially} $annotation -> partial
-        puts "SPEF at $corner: $missing drivers unannotated, $partial partially"
+        # Drivers that reach no cell (the tree builder's dummy loads, unread
+        # inputs) carry no wire, and are counted apart.
+        with_output_to_variable annotation [list report_parasitic_annotation -name $corner -report_unannotated]
+        set missing 0
+        set partial 0
+        set loadless 0
+        set section ""
+        foreach line [split $annotation \n] {
+            set name [string trim $line]
+            if {[regexp {^Found \d+ unannotated} $name]} {
+                set section missing
+                continue
+            }
+            if {[regexp {^Found \d+ partially} $name]} {
+                set section partial
+                continue
+            }
+            if {$name eq "" || $section eq ""} continue
+            if {[string first / $name] >= 0} {
+                set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+            } else {
+                set net [[sta::sta_to_db_port [get_ports $name]] getNet]
+            }
+            if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                incr loadless
+                continue
+            }
+            incr $section
+        }
+        puts "SPEF at $corner: $missing drivers unannotated, $partial partially, $loadless without a load"
         if {$missing + $partial} {
             lappend failures "SPEF at $corner leaves [expr {$missing + $partial}] drivers unannotated"
         }

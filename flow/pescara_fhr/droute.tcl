@@ -5,8 +5,8 @@
 
 # Run route-1 had 1,061 violations after eight rounds and 248 after twelve,
 # which later rounds left as they were at seven minutes a round. The router
-# stops after eight rounds, so that a run reaches GDS within a working day,
-# and the rest is left to sign-off's DRC and a later repair.
+# ends with round 8 (nine rounds in all), so that a run reaches GDS within
+# a working day, and the rest is left to sign-off's DRC and a later repair.
 set droute_end_iteration  8
 
 # detailed routing is most of the run and has the machine to itself, so it

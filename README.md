@@ -10,71 +10,70 @@ leave on a 32-bit AXI4-Stream, and a host reaches every register, SRAM and
 the matcher table over APB. The block is one flat level with ten SRAM
 macros.
 
-![Global-route database, run route-1](runs/route-1.png)
+![Final database, run route-3](runs/route-3.png)
 
-The picture shows run route-1 after global routing: the two macro columns
-on the west side, the FFT buffer at mid height in the east strip and the
-turned traceback memory in the north-east corner, with the cells placed and
-the TopMetal1 supply stripes over all.
+The picture shows the final database of run route-3: the two macro
+columns on the west side, the FFT buffer at mid height in the east strip
+and the turned traceback memory in the north-east corner, with the rows
+filled and the TopMetal1 supply stripes over all.
 
 ## Targets and results
 
 The targets of the specification and the figures measured so far are
-listed below, each with the commit and run that gave it. Run route-1
-(runs/route-1.rst) is the furthest run: it reached global routing, and its
-detailed routing had not ended. Every timing figure is therefore an
-estimate, from placement or global routes.
+listed below, each with the commit and run that gave it. Run route-3
+(runs/route-3.rst) is the furthest run. Timing figures up to global
+routing are estimates, from placement or global routes.
 
 | Target | Specification | Measured | Commit and run |
 |---|---|---|---|
 | Sustained rate | one frame every 30,720 cycles | 12,431 cycles from a frame's last sample to the end of its detection | 5232902, test=workload |
 | Size | about 31,000 cells | 65,180 cells synthesized, MATCHER_ENTRIES = 24 | a745256, synthesis |
-| Setup at slow, 5% OCV | no negative slack | -0.037 ns after the clock tree stage; -6.405 ns as the global route stage printed it (-0.652 ns read again from its database) | 04136a9, route-1 |
-| Hold, every corner and mode | no negative slack | +0.080 ns after the clock tree stage; -2.147 ns on the global routes | 04136a9, route-1 |
-| clk_core insertion and skew | 3.0 ns, 0.6 ns | 4.886 and 0.911 ns at slow, 3.458 and 0.729 at typical, 2.602 and 0.593 at fast (estimate) | 04136a9, route-1 |
-| clk_adc and pclk insertion and skew | 2.7 ns, 0.5 ns | 1.480 and 0.131 ns, 1.447 and 0.055 ns at slow (estimate) | 04136a9, route-1 |
-| Hold-buffer area | at most 8% in each domain | 1.06% of cell area, worst domain pclk 2.46%, SRAM inputs 849 um2, before hold repair on the routes | 04136a9, route-1 |
-| Idle power ratio | at most 15% | 23.3% (estimate, placed, no clock tree); 13.2% in a trial with frame_ctrl gated, which is now in the flow | ddad0f4, runs/idle_ratio.rst |
-| Outline | 3:2, 52% at the start | core 2,495.04 x 1,663.20 um, 52.1% at the start (a745256); 60.1% after global routing in route-1 | a745256; 04136a9, route-1 |
+| Setup at slow, 5% OCV | no negative slack | -17.76 ns at slow, 1,912 endpoints (sign-off, extracted), on nets detoured round the middle macro pair; +0.028 ns after the clock tree stage (estimate) | ad486e9, route-3 |
+| Hold, every corner and mode | no negative slack | func -0.46 ns at fast (27 endpoints); shift -3.29 ns at slow between the pclk and clk_core trees; output hold -2.52 ns on s_apb_prdata in shift (sign-off) | ad486e9, route-3 |
+| clk_core insertion and skew | 3.0 ns, 0.6 ns | 2.775 and 1.049 ns at slow, 1.746 and 0.651 at typical, 1.185 and 0.441 at fast (final database, extracted) | ad486e9, route-3 |
+| clk_adc and pclk insertion and skew | 2.7 ns, 0.5 ns | 1.207 and 0.079 ns, 0.952 and 0.017 ns at slow (extracted) | ad486e9, route-3 |
+| Hold-buffer area | at most 8% in each domain | 844 hold cells, 1.19% of cell area, worst domain pclk 2.01%; SRAM inputs 76 cells, 1,241 um2 (final database) | ad486e9, route-3 |
+| Idle power ratio | at most 15% | 27.9% (idle 4.276 mW, sustained 15.312 mW, final netlist, typical, extracted) | ad486e9, route-3 |
+| Outline | 3:2, 52% at the start | core 2,495.04 x 1,663.20 um, 52.2% at the start, 59.9% on the final database | ad486e9, route-3 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check | be54b66, CI |
-| Scan | eight chains, lockups at branch changes | 8 chains of 800 to 804 flops, 48 lockups; the flush passes on the scan database | be54b66, CI |
-| Static IR drop | 3% per rail | not measured: no final database | |
-| DRC and LVS | clean | not run: no GDS | |
-| Testbench | every run passes | 10 of 10 on RTL; gatesim 20 of 20 on a synthesized and a clock-tree netlist (not the final one) | be54b66, CI; runs/route-1.rst |
+| Scan | eight chains, lockups at branch changes | 8 chains of 800 to 804 flops, 48 lockups; the flush passes on the final netlist | ad486e9, route-3 |
+| Static IR drop | 3% per rail | sign-off's ir check still running when this table was written | ad486e9, route-3 |
+| DRC and LVS | clean | detailed router: 4,337 violations after nine rounds; sign-off's drc and lvs still running when this table was written | ad486e9, route-3 |
+| Testbench | every run passes | 16 of 16 bench items on RTL (sign-off, route-3); gatesim on the final netlist still running | ad486e9, route-3 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | be54b66, CI |
 | Coverage | 90% of lines and branches | 99.7%, 98.9% | be54b66, CI |
 
 ## Status
 
-The design is not signed off, and the whole sign-off has not run, since no
-run has yet reached a final database and GDS. The flow has every stage to
+The design is not signed off. Run route-3 took the full design to a
+routed GDS, and the whole `signoff run` was started on it. When this was
+written, its timing, electrical, clock and antenna checks had failed
+(runs/route-3.rst, signoff/pending), and its drc, lvs, ir, routing,
+gatesim, mutants and rtl checks had not ended. The flow has every stage to
 GDS as make targets, CI takes the design through scan stitching with its
-checks, and the own checks have their figures on the saved databases.
+checks, and the own checks have their figures on the final database.
 
 The RTL is frozen at commit e1d5286 (runs/rtl_freeze.rst). With the flow
 of a745256, 65,180 synthesized cells of 831,255 um2 and ten macros of
 1,331,028 um2 give, at 52% utilization and 3:2, a core of 2,495.04 x
-1,663.20 um and a die of 2,515.20 x 1,685.88 um. Later RTL changes need a reason from a report, a
-review finding or a failing test, written in the commit.
+1,663.20 um and a die of 2,515.20 x 1,685.88 um. Later RTL changes need a
+reason from a report, a review finding or a failing test, written in the
+commit.
 
 Open items:
 
-- Detailed routing of route-1 had not ended: 248 violations after its
-  twelfth round. Fill, GDS, the timing views and the whole `signoff run` are
-  still to come.
-- Hold on the global routes (-2.147 ns in route-1) came from a clock
-  balancing chain spread over both sides of the middle macro pair. Commit
-  7232b53 gathers the chains and repairs on the global routes, but its
-  hold repair at the clock tree stage met 3,000 endpoints and had not ended
-  after 90 minutes (route-2).
-- clk_core insertion and skew miss 3.0 ns and 0.6 ns at slow and typical
-  (runs/clock_tree.rst).
-- The sign-off's rtl check failed on register names, since synthesis
-  collected the combiner's and decoder's small register arrays into wide
-  words (runs/route-1.rst). Commit a745256 maps the arrays first, and rtl
-  passes on its floorplan database; route-1 predates it.
-- The idle ratio has been measured only on a placed netlist without the
-  frame_ctrl gates.
+- Nets between the upper and lower bands detour round the middle macro
+  pair, since the SRAMs block both vertical signal layers. Placement does
+  not see the detours, so setup (-17.76 ns), slew and capacitance fail on
+  the routed design. Repair on the global routes under incremental routing
+  did not end in 20 minutes and is not in the flow.
+- Hold in shift between the pclk and clk_core trees (-3.29 ns), and on
+  s_apb_prdata in shift.
+- Detailed routing ends after nine rounds with 4,337 violations, and 274
+  nets break the antenna rule after it.
+- clk_core skew misses 0.6 ns at slow and typical (1.049 and 0.651 ns).
+- The idle ratio is 27.9% against 15%.
+- The verdict of the whole sign-off run.
 - The block is about twice its planned size, mostly the matcher (about
   1,000 cells an entry) and the Viterbi decoder (runs/first_synthesis.rst).
 - The design review's R4 pause of ten hop slots is run as a 16-frame
