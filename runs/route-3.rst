@@ -178,10 +178,9 @@ read.
 ===========
 
 `signoff run signoff/pescara_fhr.toml` was started whole at 10 jobs on
-the final database and GDS. When this record was written its logic,
-timing and most layout checks had ended, and gatesim, mutants, rtl, ir,
-routing, drc and lvs were still running. The table below gives every
-check that had ended.
+the final database and GDS. When this record was written every check but
+drc had ended (35 minutes in), and drc was still running, so the run has
+no verdict yet. The table below gives every check that had ended.
 
 =============  ======  ===========================================================
 Check          Result  Figure
@@ -213,13 +212,24 @@ sdc            pass    25 of 25
 exceptions     pass    3 of 3
 macros         pass    15 of 15
 power          pass    5 of 5
+ir             pass    2 of 2, static, supplies fed over the 43 TopMetal1 pins
+routing        fail    2,079 shorts and 600 spacing violations, most against
+                       the power stripes at x 795 to 822 um
+gatesim        pass    20 of 20 on the synthesized and final netlists
+lvs            fail    132 shorts; SRAMs checked as black boxes
+mutants        pass    2 of 2
+rtl            pass    7 of 7; 12 of 22,141 compare points on 20,000 random
+                       cycles
+drc            -       still running
 =============  ======  ===========================================================
 
 The setup misses are the detoured nets of section 3. The shift-mode hold
 misses lie between pclk and clk_core registers, whose clocks in shift are
 both clk_scan through trees of different depth (pclk 0.95 ns, clk_core
-2.8 ns at slow). The failing checks are listed in signoff/pending with
-these figures.
+2.8 ns at slow). The routing and LVS shorts lie mostly in the 40 um channel
+between the two macro columns, where the nets that detour round the macro
+band crowd against the power stripes. The failing checks are listed in
+signoff/pending with these figures.
 
 6. Open
 =======
@@ -231,5 +241,5 @@ these figures.
   sign-off's DRC.
 - Antenna repair after detailed routing, the idle ratio, clk_core skew,
   and the shift-mode hold between the pclk and clk_core trees.
-- The verdict of the whole sign-off run and its drc, lvs, ir, routing,
-  gatesim, mutants and rtl checks.
+- The verdict of the whole sign-off run, whose drc had not ended.
+- Routing and LVS shorts in the channel between the macro columns.

@@ -37,19 +37,19 @@ routing are estimates, from placement or global routes.
 | Outline | 3:2, 52% at the start | core 2,495.04 x 1,663.20 um, 52.2% at the start, 59.9% on the final database | ad486e9, route-3 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check | be54b66, CI |
 | Scan | eight chains, lockups at branch changes | 8 chains of 800 to 804 flops, 48 lockups; the flush passes on the final netlist | ad486e9, route-3 |
-| Static IR drop | 3% per rail | sign-off's ir check still running when this table was written | ad486e9, route-3 |
-| DRC and LVS | clean | detailed router: 4,337 violations after nine rounds; sign-off's drc and lvs still running when this table was written | ad486e9, route-3 |
-| Testbench | every run passes | 16 of 16 bench items on RTL (sign-off, route-3); gatesim on the final netlist still running | ad486e9, route-3 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | be54b66, CI |
+| Static IR drop | 3% per rail | sign-off's ir check passes (static, supplies over the TopMetal1 pins) | ad486e9, route-3 |
+| DRC and LVS | clean | detailed router: 4,337 violations after nine rounds; sign-off routing 2,079 shorts, LVS 132 shorts; drc still running when this table was written | ad486e9, route-3 |
+| Testbench | every run passes | 16 of 16 on RTL; gatesim 20 of 20 on the synthesized and final netlists (sign-off) | ad486e9, route-3 |
+| Mutants | 85% of 30, 70% of 20 in control | passes (sign-off, 2 of 2 items); 26 of 30 and 18 of 20 in the last read figures | ad486e9, route-3; be54b66, CI |
 | Coverage | 90% of lines and branches | 99.7%, 98.9% | be54b66, CI |
 
 ## Status
 
 The design is not signed off. Run route-3 took the full design to a
 routed GDS, and the whole `signoff run` was started on it. When this was
-written, its timing, electrical, clock and antenna checks had failed
-(runs/route-3.rst, signoff/pending), and its drc, lvs, ir, routing,
-gatesim, mutants and rtl checks had not ended. The flow has every stage to
+written, its timing, electrical, clock, antenna, routing and LVS checks
+had failed (runs/route-3.rst, signoff/pending), the function, logic,
+crossing, power and IR checks had passed, and drc had not ended. The flow has every stage to
 GDS as make targets, CI takes the design through scan stitching with its
 checks, and the own checks have their figures on the final database.
 
@@ -70,7 +70,8 @@ Open items:
 - Hold in shift between the pclk and clk_core trees (-3.29 ns), and on
   s_apb_prdata in shift.
 - Detailed routing ends after nine rounds with 4,337 violations, and 274
-  nets break the antenna rule after it.
+  nets break the antenna rule after it. Most of the shorts lie in the
+  40 um channel between the macro columns, against its power stripes.
 - clk_core skew misses 0.6 ns at slow and typical (1.049 and 0.651 ns).
 - The idle ratio is 27.9% against 15%.
 - The verdict of the whole sign-off run.
