@@ -143,6 +143,30 @@ proc insert_chain {clock pins count cell} {
     }
 }
 
+# A chain for a branch whose head is a clock gate stands after the gate, on
+# its output, so that it toggles only while the gate is open. Ahead of the
+# gate it toggles in every cycle: on route-8's tree database 196 delay
+# buffers stood ahead of gates, most of them ahead of load-enable gates,
+# and drew 1.07 of the 1.99 mW of idle power that the idle-ratio script
+# estimates. The gate's clock pin then arrives earlier than its registers
+# by the chain's delay, which leaves its enable less time and more hold.
+proc is_clock_gate_pin {term} {
+    return [expr {[string match sg13g2_*lgcp_* [[[$term getInst] getMaster] getName]] \
+        && [[$term getMTerm] getName] eq "CLK"}]
+}
+
+proc insert_chain_after_gate {clock gate count cell} {
+    if {$count <= 0} return
+    lassign [pin_location [$gate findITerm GCLK]] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set index 0} {$index < $count} {incr index} {
+        set net [[$gate findITerm GCLK] getNet]
+        set name delaybuf_${clock}_[incr ::balance_buffer_count]
+        with_fresh_parasitics insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+            -location $location -buffer_name $name -net_name ${name}_net
+    }
+}
+
 # Each branch gate drives one strong buffer beside it, since the gate cell
 # is weak and the tree's first buffer can stand far away.
 proc buffer_branch_gates {patterns cell} {
@@ -243,6 +267,11 @@ proc balance_clock_tree {roots macro_offset delay_cell share_distance window rep
                 lassign $arrival kind time
                 set count [expr {int(floor(($level - $time) / $step + ($pass ? 0.5 : 0.0)))}]
                 if {$count <= 0} continue
+                # a gate's chain follows the gate and is shared with no other head
+                if {[is_clock_gate_pin $term]} {
+                    dict lappend nets "gate [[$term getInst] getName]" [list $term $count $time $kind]
+                    continue
+                }
                 dict lappend nets [[$term getNet] getName] [list $term $count $time $kind]
             }
 
@@ -283,7 +312,11 @@ proc balance_clock_tree {roots macro_offset delay_cell share_distance window rep
                 }
                 foreach member $members pin $pins {
                     lassign $member term count time kind
-                    insert_chain $clock [list $pin] [expr {$count - $common}] $delay_cell
+                    if {[is_clock_gate_pin $term]} {
+                        insert_chain_after_gate $clock [$term getInst] $count $delay_cell
+                    } else {
+                        insert_chain $clock [list $pin] [expr {$count - $common}] $delay_cell
+                    }
                     incr inserted $count
                     lappend chains $term $count $time
                     puts $channel [format "  %-44s %-8s %.3f ns, %2d buffers, %2d shared" \
