@@ -104,3 +104,13 @@ rounds end about 10% lower than route-6's, the late ones higher, and where
 the violations lie, at u_hist0's corner or elsewhere, is not known. The
 repair stage, the final stage, the own checks and the sign-off did not
 run.
+
+5. Detailed routing again, stopped for route-9
+==============================================
+
+In the next session detailed routing started again at 12:51 UTC from the
+same global-route database, at 14 threads. Its rounds repeated the first
+run's (round 3 ended at 5,925 violations against 5,927). At 13:41 UTC, in
+its fourth round, it was stopped for run route-9, which differs from
+route-8 only in the tree stage (runs/route-9.rst) and was then the better
+candidate for sign-off. Route-8 therefore has no routed database.
