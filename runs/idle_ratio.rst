@@ -264,3 +264,52 @@ in clk_core) against 276 (233) in route-4's. On route-6's final netlist at typic
 extracted parasitics the ratio is 24.7% (idle 2.789 mW, sustained 11.292
 mW), against 30.8% on route-4's. Changes B to D are not in the flow or
 the RTL yet, and no breakdown of route-6's idle power was taken.
+
+10. Balancing chains after the gates (route-8 to route-9)
+=========================================================
+
+Route-8's tree database (49fa9e2) read 20.2% with parasitics estimated
+from placement (idle 1.990 mW, sustained 9.871 mW). Its idle power was
+broken down by cell with the activity and parasitics of that run: the
+script of scripts/idle_power.tcl up to the activity read, then
+`sta::instance_power` on every cell, summed by name prefix and by master.
+That script was a one-off in a scratch folder and is not in the
+repository.
+
+=======================================  ==========
+Cells, idle run, route-8 tree database   Power (mW)
+=======================================  ==========
+delaybuf* (balancing chains)             1.066
+clkbuf* (tree buffers)                   0.412
+u_sample_fifo                            0.122
+u_frame_ctrl                             0.094
+unnamed cells                            0.091
+u_host_access                            0.059
+all the rest                             0.146
+total                                    1.990
+=======================================  ==========
+
+By master the chains and the tree were 1.112 mW of sg13g2_buf_4, 0.232
+mW of sg13g2_buf_16 and 0.091 mW of sg13g2_buf_8; the 41 always-on
+registers and the gates' latches (sg13g2_sdfrbpq_1 0.356 mW, sg13g2_slgcp_1
+0.095 mW) came next. Of the 435 balancing buffers of that database, 196
+ended at a clock gate, that is, stood ahead of a branch gate or a
+load-enable gate and toggled in every idle cycle; 206 ended at registers,
+most of them below a gate, and 38 at muxes, macros and buffers. The
+balancing made 45 branch heads of clk_core, 40 of them load-enable gates,
+whose registers arrive 1.9 to 2.4 ns against a level of 3.2 ns, so most of
+those chains were 6 to 10 buffers long.
+
+Since 6805669 a chain whose head is a clock gate stands after the gate, on
+its output, and toggles only while the gate is open (flow/lib/balance.tcl,
+insert_chain_after_gate). The gate's clock pin then arrives earlier than
+its registers by the chain's delay: its enable has that much less time,
+and the tree stage's first setup figure fell from -0.889 to -1.084 ns, the
+worst endpoint a load-enable gate's enable, which the stage's repair then
+mended (-0.209 ns at its end against route-8's -0.165 ns).
+
+Run route-9 (6805669, same netlist and placement as route-8) read 11.9%
+on its tree database with the same method and basis (idle 1.070 mW,
+sustained 9.031 mW, 99.94% of pins annotated). The figure that counts is
+the one on the final netlist with extracted parasitics (section 11 when
+measured).
