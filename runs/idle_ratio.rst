@@ -292,10 +292,10 @@ total                                    1.990
 By master the chains and the tree were 1.112 mW of sg13g2_buf_4, 0.232
 mW of sg13g2_buf_16 and 0.091 mW of sg13g2_buf_8; the 41 always-on
 registers and the gates' latches (sg13g2_sdfrbpq_1 0.356 mW, sg13g2_slgcp_1
-0.095 mW) came next. Of the 435 balancing buffers of that database, 196
+0.095 mW) came next. Of the 458 balancing buffers of that database, 196
 ended at a clock gate, that is, stood ahead of a branch gate or a
 load-enable gate and toggled in every idle cycle; 206 ended at registers,
-most of them below a gate, and 38 at muxes, macros and buffers. The
+most of them below a gate, and 56 at the domain muxes, macro clock pins and split buffers. The
 balancing made 45 branch heads of clk_core, 40 of them load-enable gates,
 whose registers arrive 1.9 to 2.4 ns against a level of 3.2 ns, so most of
 those chains were 6 to 10 buffers long.
