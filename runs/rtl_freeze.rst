@@ -113,3 +113,22 @@ cell area (um2)             835,098.7  841,811.1
 The ten sign-off runs of the testbench pass on the new RTL. Not run: the
 flow past synthesis, timing of the new paths, the idle ratio, gate-level
 simulation, coverage, mutants and equivalence.
+
+Matcher table access. The same sign-off listed the host's table access as
+the next class after the host read: u_host_access/host_addr[2]_reg to
+u_matcher/tbl_rdata[12]_reg at -1.006 ns (23 read endpoints), and
+u_host_access/host_wen_reg to the entry fields at -0.992 ns (92 write
+endpoints). After route-8's and route-9's global-route repair the table
+read was still the worst endpoint (route-9: u_matcher/tbl_rdata[30]_reg,
+-0.344 ns on the fitted estimate). The request fields came from
+u_host_access across the die and were decoded into the 24 entries' load
+enables and the read multiplexer in the same cycle. The matcher now
+registers the request (a one-hot entry select, word, write flag, data and
+strobes, 71 registers) in the cycle in which it arrives and makes the
+access from those registers in the next, and its acknowledge follows one
+cycle later than before. A table access then takes six core cycles
+against five, and still nine pclk cycles at the nominal clocks (interface
+specification, section 4.1). The testbench passed on the RTL (16 of 16),
+with coverage at 99.72% of lines and 99.04% of branches and 28 of 30
+mutants killed (18 of 20 in control). The change has not been synthesized
+by the flow, placed or timed yet.
