@@ -281,3 +281,41 @@ would give.
   and func hold (-0.008 ns) on the trial's routes.
 - Clock-tree slew was not checked, since neither SDC sets a clock-path
   transition limit.
+
+6. Route-9's tree, where the skew lies
+======================================
+
+The register arrivals of clk_core on route-9's tree database (6805669) were
+listed at slow without derate, with parasitics estimated from placement
+(get_property arrival_max_rise on every register clock pin, one-off
+script). The 6,010 flops arrive between 3.036 and 3.348 ns from the 1st to
+the 99th percentile, with a median of 3.112 ns. The ten SRAM clock pins
+arrive between 2.750 and 2.845 ns, 0.27 to 0.36 ns before the median, as
+the planned offset sets them. The clock check on route-8's tree database,
+on the same basis, read 3.393 ns of insertion and 0.705 ns of skew (flops
+0.490 ns, SRAM offset 0.327 ns).
+
+The late tail is one subtree. Of the 123 flops more than 0.15 ns after the
+mean, nearly all are u_detector's report and hist1 registers on the
+capture branch's leaves 109 to 136, up to 3.43 ns. Their level-3 buffer
+(clkbuf_3_5_0_capture_clk_regs) stands at (1600, 1050) um, while its four
+level-5 loads stand at y = 548 to 631 um, up to 950 um away, so that
+their inputs see a 0.485 ns edge and the subtree comes 0.31 ns after its
+sibling level 3. The table below traces it at slow.
+
+======================================  ===========  ==========
+Pin                                     Arrival, ns  Slew, ns
+======================================  ===========  ==========
+clkbuf_3_5_0_capture_clk_regs/X         2.671        0.050
+clkbuf_5_23__f_capture_clk_regs/A       2.911        0.485
+clkbuf_5_23__f_capture_clk_regs/X       3.190        0.085
+clkbuf_3_6_0_capture_clk_regs/X         2.702        0.070
+clkbuf_5_27__f_capture_clk_regs/X       2.879        0.045
+======================================  ===========  ==========
+
+Every gated branch also passes the hub buffer (clkbuf_gates_core_clk), a
+buf_16 that drives 0.43 pF over the channel with a stage of 0.52 ns, which
+adds to the insertion of every register behind a gate. A tree that
+places each level's buffer at its loads' centre, not at its region's, and
+a hub split in two would address both. Neither is in the flow yet, and no
+run has tested them.
