@@ -57,3 +57,56 @@ with 32 cells over 90% (route-8: 71.1%, 33; route-6: 76.2%, 157).
 with parasitics estimated from placement, reads 11.9% (idle 1.070 mW,
 sustained 9.031 mW, 99.94% of pins annotated) against route-8's 20.2% on
 the same basis.
+
+3. Detailed routing
+===================
+
+Detailed routing ran from 13:42 to 15:31 UTC (6,525 s) at 14 threads,
+beside route-10's early stages at low priority. The table below gives the
+violations at the end of each round against route-8's first run.
+
+=====  ========  ========
+Round  route-9   route-8
+=====  ========  ========
+0        82,336    96,491
+1        55,524    54,577
+2        51,226    50,098
+3         5,228     5,927
+4         2,242     2,181
+5         1,218     1,100
+6           749       783
+7           643       591
+8           613       501
+9           293       443
+10          158   not run
+=====  ========  ========
+
+The last round ran on one thread for about 15 minutes at 70% of its work,
+as route-8's had, and then ended. Of the 158 violations (105 shorts, 44
+metal spacing, 9 cut spacing; 101 on Metal2) one lies in u_hist0's
+south-east pin corner, which held 219 of route-6's 240. The rest stand in
+two places: 110 just below u_hist1's south-west corner (x 1400 to 1480 um,
+y 560 to 650 um), where u_hist1's first pins face the middle channel, and
+48 in the middle channel above u_soft1 (x 1100 to 1200 um, y 200 to 500
+um).
+
+4. Repair on the detailed routes
+================================
+
+The repair stage read 7_droute with its own extraction. Its first timing
+in func read setup -0.838 ns, TNS -158.0 ns and hold +0.051 ns, against
+-0.428 ns on the global routes with the fitted estimate. Design repair
+added 5 buffers, setup repair resized 324 cells and swapped 154 pins, and
+hold repair added 8 buffers, which left setup at -0.397 ns, TNS -16.1 ns,
+with hold +0.081 ns in both modes. The worst endpoint is the matcher's
+detection answer (u_matcher/answer_slot[1]).
+
+The stage routed the 717 nets on its 313 changed cells and 1,822 nets with
+extended wire ends again. Its routing stood at 75 violations after round 7
+and its eighth round then ran on one thread for over 40 minutes at 40%
+without a change, so that run (flow 6805669) was left and the stage was
+run again in a work tree of its own with its routing ended at round 7
+(87e3bfe, same repair, same figures). The antenna check then found 216
+nets over the ratio; each took a diode, and routing them again undid much
+of the routing: 14,297 violations after the first round, 409 after the
+sixth.
