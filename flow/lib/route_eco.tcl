@@ -197,9 +197,14 @@ global_connect
 # Routing
 # ============================================================================
 
+# In route-9 this routing stood at 75 violations after round 7, and its
+# eighth round then ran on one thread for over 40 minutes without a change,
+# so the stage ends with round 7.
+set eco_droute_end_iteration 7
+
 set_thread_count $droute_threads
 set route_options [list \
-    -droute_end_iter $droute_end_iteration \
+    -droute_end_iter $eco_droute_end_iteration \
     -verbose 1]
 detailed_route {*}$route_options -output_drc $report_dir/7_eco.drc.rpt
 write_stage 7_eco.routes
