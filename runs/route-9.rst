@@ -110,3 +110,79 @@ run again in a work tree of its own with its routing ended at round 7
 nets over the ratio; each took a diode, and routing them again undid much
 of the routing: 14,297 violations after the first round, 409 after the
 sixth.
+
+5. Final stage and sign-off
+===========================
+
+The repair stage ended with 338 router violations and 14 nets over the
+antenna ratio, and the final stage and GDS followed (40 s and 9 s).
+`signoff run signoff/pescara_fhr.toml --record` then ran whole on the
+final database and GDS of 87e3bfe's work tree, at 12 cores. The table
+below gives its figures against route-6's sign-off.
+
+====================  ===================================  ===================================
+Check                 route-9                              route-6
+====================  ===================================  ===================================
+slack, setup at slow  -0.311 ns, 33 of 14,509 endpoints,   -1.572 ns, 1,903 endpoints,
+                      TNS -3.2 ns                          TNS -799 ns
+slack, hold           met in both modes at every corner    shift -0.215 ns at slow
+electrical            7 capacitance misses on SRAM data    76 slew, 78 capacitance and 6
+                      outputs (worst 74.8 fF against 64)   fanout misses
+antenna               14 nets (worst ratio 411.6)          305 nets (worst 883)
+routing               136 shorts, 243 rule items, at       98 shorts, 232 rule items, at
+                      u_hist1's south-west pin corner      u_hist0's south-east pin corner
+clocks                clk_core port skew 0.712 ns against  pass
+                      0.5 at slow (west_word[28])
+====================  ===================================  ===================================
+
+The 33 setup misses fall in three classes, sorted from the sign-off's
+endpoint list at slow (one-off script):
+
+================  =============  =====  ======  =====  ==========================================================
+End unit          Start unit     Count  Worst   TNS    Worst path
+================  =============  =====  ======  =====  ==========================================================
+u_matcher         u_detector        20  -0.311   -1.9  u_detector/report_stamp[7]_reg to u_matcher/answer_slot[1]_reg
+u_detector        u_detector         1  -0.276   -0.3  u_detector/phase_lane[0]_reg to u_detector/payload_pass_reg
+u_matcher         u_host_access     12  -0.265   -1.0  u_host_access/host_addr[3]_reg to u_matcher/tbl_rdata[29]_reg
+================  =============  =====  ======  =====  ==========================================================
+
+The own checks on the final database, run beside the sign-off, gave the
+figures below.
+
+==================  ======  ====================================================
+Check               Result  Figures
+==================  ======  ====================================================
+check-scan-flush    pass    8 chains, 6,533 flops shifted, 48 lockups, 1,078
+                            cycles
+check-reset-x       pass    no control output unknown after reset
+check-utilization   pass    60.0% of the core, 41.1% of the free area
+check-clock-tree    fail    clk_core at slow 4.045 ns insertion, 1.604 ns skew
+                            (typical 2.697 and 1.126, fast 1.869 and 0.808);
+                            clk_adc 1.445 and 0.118, pclk 1.343 and 0.114; func
+                            only, since the target stops at the first failure
+check-hold-area     fail    pclk 11.59% (73 cells, 1,192 um2) against 8%;
+                            clk_core 1.51%, clk_adc 2.54%, SRAM inputs none
+check-idle-ratio    fail    15.9% (idle 1.671 mW, sustained 10.501 mW,
+                            extracted, typical) against 15%
+==================  ======  ====================================================
+
+The idle-ratio check was first started beside the clock-tree check under
+make, and both targets then rebuilt the same stamp at once and the
+idle-ratio target stopped; it was run again by its script alone.
+
+The latest clk_core sinks are u_host_access's west-column words
+(west_word), which the host read gathers since f20af8e. They sit behind one
+load-enable gate (_069320_) whose tree spans the west column, and on the
+extracted wires one of its level-3 buffers takes a stage of 0.832 ns:
+
+.. code-block:: text
+
+   2.159 ^ _069320_/GCLK (sg13g2_slgcp_1)
+   2.356 ^ _069320__drive35626/X (sg13g2_buf_8)          0.348 pF
+   2.895 ^ clkbuf_0__011655_/X (sg13g2_buf_16)           0.669 pF
+   3.727 ^ clkbuf_3_5_0__011655_/X (sg13g2_buf_8)
+   4.045 ^ u_host_access/west_word[9]_reg/CLK
+
+The tree stage balanced this branch on its placement estimate, where it
+did not stand out (route-8's tree database put the latest sink in
+u_detector at 3.393 ns).

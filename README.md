@@ -10,9 +10,9 @@ leave on a 32-bit AXI4-Stream, and a host reaches every register, SRAM and
 the matcher table over APB. The block is one flat level with ten SRAM
 macros.
 
-![Final database, run route-6](runs/route-6.png)
+![Final database, run route-9](runs/route-9.png)
 
-The picture shows the final database of run route-6: the top and bottom
+The picture shows the final database of run route-9: the top and bottom
 macro rows in two columns on the west side, the FFT buffer in the top row,
 the two middle pairs standing apart with channels beside them, and the
 turned traceback memory in the north-east corner, with the rows filled
@@ -21,31 +21,32 @@ and the TopMetal1 supply stripes over all.
 ## Targets and results
 
 The targets of the specification and the figures measured so far are
-listed below, each with the commit and run that gave it. Run route-6
-(runs/route-6.rst, flow of b3897c3 to detailed routing and c27cb5b after
-it) is the latest run to GDS and sign-off. Run route-7 (runs/route-7.rst)
-carries the changes that followed route-6's sign-off and stopped at global
-route, where setup was still far from met; its figures are estimates on
-the global routes unless marked. Sign-off figures are extracted.
+listed below, each with the commit and run that gave it. Run route-9
+(runs/route-9.rst, flow of 6805669 to detailed routing and 87e3bfe after
+it, on route-8's netlist and placement) is the latest run to GDS and
+sign-off. Run route-10 (runs/route-10.rst) carries the RTL of main, with
+the matcher's table request registered, and was judged at global route
+only. Sign-off figures are extracted; figures marked as estimates are on
+the global routes or on placement parasitics.
 
 | Target | Specification | Measured | Commit and run |
 |---|---|---|---|
 | Sustained rate | one frame every 30,720 cycles | 12,431 cycles from a frame's last sample to the end of its detection | 5232902, test=workload |
-| Size | estimate of about 31,000 cells | 65,503 cells synthesized at MATCHER_ENTRIES = 24 (route-6: 65,180); the estimate corrected from the first synthesis is 65,000, mostly the matcher (about 1,000 cells an entry) and the Viterbi decoder (14,500) (runs/first_synthesis.rst) | f20af8e, route-7 synthesis |
-| Setup at slow, 5% OCV | no negative slack | route-6: -1.572 ns, 1,903 endpoints, worst inside u_host_access (sign-off). On the global routes, estimate fitted to the sign-off's extraction: route-8 -0.408 ns, TNS -25.4 ns; route-7 -0.666 ns, TNS -132 ns (first try -2.169 ns, 1,244 of 1,493 failing endpoints detector to matcher); the host read no longer fails | b3897c3, route-6; 49fa9e2, route-8; bc10ffa, route-7 |
-| Hold, every corner and mode | no negative slack | func passes at every corner; shift -0.215 ns at slow (32 endpoints, rst_adc_n into its synchronizer) (sign-off) | b3897c3, route-6 |
-| clk_core insertion and skew | 3.0 ns, 0.6 ns | 2.824 and 0.815 ns at slow, 1.828 and 0.536 at typical, 1.228 and 0.366 at fast (registers 0.791 ns, SRAM offset 0.338 ns at slow) | b3897c3, route-6 |
-| clk_adc and pclk insertion and skew | 2.7 ns, 0.5 ns | 1.547 and 0.168 ns, 1.300 and 0.132 ns at slow | b3897c3, route-6 |
-| Port skew and clock slew | sign-off limits | pass in both modes at every corner (sign-off clocks check) | b3897c3, route-6 |
-| Clock-tree fanout | 8 (kit) | route-6: six clock-tree buffers drive 16 loads (sign-off electrical check); route-7's tree stage leaves no clock net over 8 loads (flow's own count) | b3897c3, route-6; d1c413c, route-7 |
-| Hold-buffer area | at most 8% in each domain | 585 hold cells, 0.86% of cell area, worst domain pclk 1.82%; SRAM inputs 1 cell, 16.3 um2 (final database) | b3897c3, route-6 |
-| Idle power ratio | at most 15% | route-6: 24.7% (idle 2.789 mW, sustained 11.292 mW, final netlist, typical, extracted); route-8: 20.2% estimated on the tree database (idle 1.990 mW, sustained 9.871 mW, parasitics from placement) | b3897c3, route-6; 49fa9e2, route-8 |
+| Size | estimate of about 31,000 cells | 66,121 cells synthesized at MATCHER_ENTRIES = 24 with the matcher's registered table request (route-10; route-8 and route-9: 65,503); the estimate corrected from the first synthesis is 65,000, mostly the matcher (about 1,000 cells an entry) and the Viterbi decoder (14,500) (runs/first_synthesis.rst) | 59bbc6e, route-10 synthesis |
+| Setup at slow, 5% OCV | no negative slack | route-9: -0.311 ns, 33 of 14,509 endpoints, TNS -3.2 ns (sign-off): 20 from the detector's report into the matcher's answer and entries, 12 host table reads, 1 inside u_detector (route-6: -1.572 ns, 1,903 endpoints). The table read is pipelined in the RTL since then (route-10: +1.51 ns on its tree database, against +0.15 ns for route-9); route-10's global routes read -1.434 ns, its detection paths being up to 0.67 ns worse than route-9's | 6805669 and 87e3bfe, route-9; 59bbc6e, route-10 |
+| Hold, every corner and mode | no negative slack | passes in func and shift at every corner (sign-off) | 6805669 and 87e3bfe, route-9 |
+| clk_core insertion and skew | 3.0 ns, 0.6 ns | route-9: 4.045 and 1.604 ns at slow, 2.697 and 1.126 at typical, 1.869 and 0.808 at fast in func (registers 1.373 ns, SRAM offset 0.425 ns at slow); the latest sinks are u_host_access's west-column words behind one load-enable gate (runs/route-9.rst); shift not measured, since the check stops at func's failure. Route-6: 2.824 and 0.815 ns at slow | 6805669 and 87e3bfe, route-9 |
+| clk_adc and pclk insertion and skew | 2.7 ns, 0.5 ns | 1.445 and 0.118 ns, 1.343 and 0.114 ns at slow in func | 6805669 and 87e3bfe, route-9 |
+| Port skew and clock slew | sign-off limits | clock slew passes; port skew on clk_core 0.712 ns at slow and 0.554 ns at typical against 0.5 ns, at the same west-column word (sign-off clocks check; route-6 passed) | 6805669 and 87e3bfe, route-9 |
+| Clock-tree fanout | 8 (kit) | passes (sign-off electrical check; route-6 had six buffers with 16 loads) | 6805669 and 87e3bfe, route-9 |
+| Hold-buffer area | at most 8% in each domain | 1,151 hold cells, 1.62% of cell area; pclk 11.59% (73 cells, 1,192 um2) over the limit, clk_core 1.51%, clk_adc 2.54%; SRAM inputs none (final database) | 6805669 and 87e3bfe, route-9 |
+| Idle power ratio | at most 15% | route-9: 15.9% (idle 1.671 mW, sustained 10.501 mW, final netlist, typical, extracted); route-6: 24.7% | 6805669 and 87e3bfe, route-9 |
 | Outline | 3:2, 52% at the start; die at most 4,240,330 um2 | die fixed at 2,515.20 x 1,685.88 um (4,240,330 um2), core 2,495.04 x 1,663.20 um; 52.4% at the start with route-7's netlist; 58.8% on route-6's final database | f75d709, route-7; b3897c3, route-6 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check | be54b66, CI |
-| Scan | eight chains, lockups at branch changes | 8 chains of 797 to 805 flops, 48 lockups; the flush passes on the final netlist | b3897c3, route-6 |
+| Scan | eight chains, lockups at branch changes | 8 chains of 813 to 822 flops, 48 lockups; the flush passes on the final netlist | 6805669 and 87e3bfe, route-9 |
 | Macro supply | every supply bar joined | a via on every Metal4 supply bar of the ten macros (floorplan check) | 4206491, route-4 and CI |
 | Static IR drop | 3% per rail | sign-off's ir check passes (static, supplies over the TopMetal1 pins) | b3897c3, route-6 |
-| Antennas | sign-off limits | 305 nets over the ratio on the detailed routes, worst 883 against 200 | b3897c3, route-6 |
+| Antennas | sign-off limits | 14 nets over the ratio, worst 411.6 against 200 (route-6: 305, worst 883) | 6805669 and 87e3bfe, route-9 |
 | DRC and LVS | clean | router 240 violations after eleven rounds; sign-off routing 232 rule violations, 98 shorts; LVS 18 shorts, one joining VDD and VSS through a signal net; drc not run on this GDS (route-4, flow 9598279: 271 errors) | b3897c3, route-6 |
 | Testbench | every run passes | 16 of 16 on RTL; gatesim 20 of 20 on the synthesized and final netlists (sign-off) | b3897c3, route-6 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 in control (sign-off mutants check) | 01baa17 |
@@ -53,40 +54,29 @@ the global routes unless marked. Sign-off figures are extracted.
 
 ## Status
 
-The design is not signed off. The latest sign-off ran on route-6's final
-database with every check but drc: SIGNOFF PARTIAL, 23 passed, with
-routing, antenna, lvs, slack and electrical open (runs/route-6.rst,
-signoff/pending). The whole sign-off last ran on route-4's GDS, to SIGNOFF
-FAIL (runs/route-4.rst).
+The design is not signed off. The latest whole sign-off ran on run
+route-9's final database and GDS (runs/route-9.rst): setup misses by 0.311
+ns on 33 endpoints at slow, against 1.572 ns on 1,903 in route-6; hold,
+slew and fanout pass in both modes at every corner; 7 SRAM data outputs
+are over their capacitance limit; 14 nets break the antenna rule (route-6:
+305). The router's violations have left u_hist0's south-east pin corner,
+where route-6's stood, and now stand at u_hist1's south-west corner, across
+the middle channel. The clocks check fails on clk_core port skew at one
+late register group, and the own checks fail on clk_core insertion and
+skew, the idle ratio (15.9% against 15%, route-6: 24.7%) and the hold-cell
+share of pclk. The open items stand in signoff/pending with their figures.
 
-Route-6's sign-off was reviewed and each finding went into the RTL or the
-flow (doc/design_review.rst, C1 to C6). The host read is now gathered in
-two registered stages, and quiet registers sit behind load-enable gates,
-which leaves 41 always-on registers on clk_core (89 before). These two RTL
-changes after the freeze have route-6's sign-off as their reason
-(runs/rtl_freeze.rst). The outline is fixed at the freeze die. The flow
-keeps rail via stacks off the macro pin corners, drives every SRAM input
-from a buffer at the pin edge, repeats the lockup outputs, shares tie
-cells, splits every clock net to 8 loads, fences the always-on registers
-beside the branch gates, repairs hold in each mode under that mode's SDC,
-and repairs on the global routes with a wire estimate fitted to the
-sign-off's extraction (runs/setup_paths.rst), which reads the route-6
-setup within 0.1 ns where the platform's values read 0.8 ns better. The
-repair on the detailed routes converges and feeds the final stage
-(runs/repair_stages.rst).
-
-Run route-7 took all of it to global routing. The window at u_hist0's pin
-corner, where route-6's router violations stood, has 28 global-routing
-cells over 90% on Metal3 against 157 in route-6. Setup on the global
-routes was first -2.169 ns, mostly the detector's report into the 24
-matcher entries over long wires that design repair left at the library's
-2.5 ns slew limit. With design repair aimed at 0.8 ns the stage ended at
--0.666 ns, TNS -132 ns, with func and shift hold met (runs/route-7.rst).
-Run route-8 aims design repair at 0.8 ns from placement on and reached
--0.408 ns, TNS -25.4 ns, with hold met in both modes, on its global
-routes. Its detailed routing stood at 443 violations after ten rounds
-(route-6: 298) and had not finished its last round when the session
-stopped, so it left no routed database (runs/route-8.rst).
+Since route-6 the host read is gathered in two registered stages, quiet
+registers sit behind load-enable gates, and the matcher registers the
+host's table request before the access. These RTL changes after the freeze
+have sign-off paths as their reasons (runs/rtl_freeze.rst). The flow keeps
+rail via stacks off the macro pin corners, drives every SRAM input from a
+buffer at the pin edge, repeats the lockup outputs, shares tie cells,
+splits every clock net to 8 loads, fences the always-on registers beside
+the branch gates, puts the balancing chain of a gated branch after its
+gate, repairs hold in each mode under that mode's SDC, repairs on the
+global routes with a wire estimate fitted to the sign-off's extraction,
+and repairs again on the detailed routes before the final stage.
 
 The sign-off's drc leaves out the kit's extra rules, as a release does for
 a block of over 10,000 cells (`[decks] extra_rules = false`); with them it
@@ -94,22 +84,23 @@ took 3 h 10 min on route-4's GDS.
 
 Open items:
 
-- Setup: -0.408 ns on route-8's global routes (fitted estimate), the
-  detector-to-matcher report path first; not yet measured at sign-off.
-- A load-enable gate that drove its net directly (the host read's column
-  gate, 0.42 pF) cost route-7's first global-route stage 0.44 ns of hold;
-  such gates now get a buffer beside them (49fa9e2); in route-8 none
-  qualified, and hold was met on its global routes.
-- clk_core skew: trials on route-6's databases reach 0.835 ns at slow on
-  the global-route estimate against 0.6 ns (runs/clock_tree.rst).
-- The idle ratio is 20.2% against 15% on route-8's tree database, an
-  estimate with parasitics from placement (route-6's final netlist,
-  extracted: 24.7%).
-- No routed database of the current flow exists: route-8's detailed
-  routing did not finish, and its late rounds left more violations than
-  route-6's (443 against 298 after ten rounds) in places not yet known.
-  Routing, antennas, LVS and drc therefore stand at route-6's figures (drc
-  at route-4's).
+- Setup: the detector's report into the matcher's answer and entries
+  (-0.311 ns) runs through the compare and select over all 24 entries in
+  one cycle, as the architecture keeps it, and swings by over half a
+  nanosecond between placements (route-10 against route-9). The table
+  read, the other failing class, is pipelined in the RTL of main (route-10
+  shows its gain) but not yet routed.
+- clk_core insertion and skew: the west-column word registers of
+  u_host_access, added with the pipelined host read, sit behind one
+  load-enable gate whose tree spans the west column; on the extracted
+  wires it arrives 0.7 ns after the mean (4.045 ns insertion at slow). The
+  tree stage's placement estimate did not show it. A late capture subtree
+  behind a long level-3 wire and the hub stage add to it
+  (runs/clock_tree.rst, section 6).
+- Routing, LVS and drc: the shorts below u_hist1's south-west pin corner;
+  the repair stage's antenna diodes, routed again, doubled the router's
+  violations (158 after detailed routing, 338 after the repair stage).
+- Idle ratio 15.9% against 15%; hold cells of pclk 11.59% against 8%.
 - Two mutants survive that no port shows in a legal sequence (the capture
   gate's SCE and a CORDIC hold bit), and the hold of a tick over a
   detection pass is reached by no legal input (runs/bench.rst,
