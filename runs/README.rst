@@ -192,12 +192,31 @@ final database. DRC is the detailed router's own violation count.
      - not read
    * - route-8, global route, slew-aimed design repair from placement
      - 49fa9e2
-     - detailed route, ten of eleven rounds, stopped with the session
+     - detailed route, ten of eleven rounds, stopped with the session;
+       restarted and stopped in round 4 for route-9
      - -0.408
      - -25.4
      - +0.080 func, +0.080 shift
      - 0
      - 443 after the tenth round
+     - not read
+   * - route-9, balancing chains after the clock gates
+     - 6805669, 87e3bfe from the repair stage
+     - final, GDS and whole sign-off
+     - -0.311 (sign-off)
+     - -3.2 (sign-off)
+     - met in both modes (sign-off)
+     - 0
+     - 158 after eleven rounds, 338 after the repair stage
+     - 1,159,754 (final)
+   * - route-10, matcher table request registered
+     - 59bbc6e
+     - global route with repair
+     - -1.434
+     - -624.5
+     - +0.080 func, +0.080 shift
+     - 0
+     - not run
      - not read
 
 Records:
@@ -230,6 +249,10 @@ Records:
   route-8
 - route-8.rst: design repair aimed at 0.8 ns of slew from placement on,
   to global route and detailed routing
+- route-9.rst: balancing chains after the clock gates, routing, the repair
+  stage with antenna diodes, the final database and the whole sign-off
+- route-10.rst: the matcher's registered table request, judged at global
+  route, and the detection paths' swing between placements
 - rtl_freeze.rst: the RTL freeze, the outline it gives, and the changes
   after it
 - scan_flush.rst, reset_xcheck.rst, own_checks.rst, idle_ratio.rst: the
@@ -237,4 +260,4 @@ Records:
 
 runs/signoff.csv is written by `signoff run --record` and holds the
 block's main sign-off figures, against which later runs are compared; its
-present figures are route-6's.
+present figures are route-9's.
