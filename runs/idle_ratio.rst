@@ -321,6 +321,5 @@ On route-9's final netlist at typical with extracted parasitics (flow
 6805669 to detailed routing, 87e3bfe after it) the ratio is 15.9% (idle
 1.671 mW, sustained 10.501 mW, 99.94% of pins annotated), against 24.7%
 on route-6's. The tree database's estimate of 11.9% (section 10) read low
-by 4 points, as route-8's placement estimate had read route-6's final
-figure low. No breakdown of the final figure was taken, so which part of
+by 4 points. No breakdown of the final figure was taken, so which part of
 the extracted idle power grew is not known.
