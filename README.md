@@ -45,26 +45,30 @@ the global routes or on placement parasitics.
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check | be54b66, CI |
 | Scan | eight chains, lockups at branch changes | 8 chains of 813 to 822 flops, 48 lockups; the flush passes on the final netlist | 6805669 and 87e3bfe, route-9 |
 | Macro supply | every supply bar joined | a via on every Metal4 supply bar of the ten macros (floorplan check) | 4206491, route-4 and CI |
-| Static IR drop | 3% per rail | sign-off's ir check passes (static, supplies over the TopMetal1 pins) | b3897c3, route-6 |
+| Static IR drop | 3% per rail | 0.146% on VDD, 0.115% on VSS (sign-off ir check, static, supplies over the TopMetal1 pins) | 6805669 and 87e3bfe, route-9 |
 | Antennas | sign-off limits | 14 nets over the ratio, worst 411.6 against 200 (route-6: 305, worst 883) | 6805669 and 87e3bfe, route-9 |
-| DRC and LVS | clean | router 240 violations after eleven rounds; sign-off routing 232 rule violations, 98 shorts; LVS 18 shorts, one joining VDD and VSS through a signal net; drc not run on this GDS (route-4, flow 9598279: 271 errors) | b3897c3, route-6 |
-| Testbench | every run passes | 16 of 16 on RTL; gatesim 20 of 20 on the synthesized and final netlists (sign-off) | b3897c3, route-6 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 in control (sign-off mutants check) | 01baa17 |
-| Coverage | 90% of lines and branches | 99.7%, 98.9% | be54b66, CI |
+| DRC and LVS | clean | drc 30 errors (M2.b 23, M4.b 4, M5.b 3), without the kit's extra rules; LVS 21 shorts; sign-off routing 136 shorts and 243 rule items; nearly all below u_hist1's south-west pin corner. The router left 158 violations after eleven rounds and the repair stage's antenna routing 338. Route-6: 240 router violations, 98 shorts, LVS 18 shorts, at u_hist0's corner | 6805669 and 87e3bfe, route-9 |
+| Testbench | every run passes | 16 of 16 on RTL; gatesim 20 of 20 on the synthesized and final netlists (sign-off) | 6805669 and 87e3bfe, route-9 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 in control (sign-off mutants check) | 6805669 and 87e3bfe, route-9 |
+| Coverage | 90% of lines and branches | 99.72%, 99.03% (sign-off coverage check) | 6805669 and 87e3bfe, route-9 |
 
 ## Status
 
 The design is not signed off. The latest whole sign-off ran on run
-route-9's final database and GDS (runs/route-9.rst): setup misses by 0.311
-ns on 33 endpoints at slow, against 1.572 ns on 1,903 in route-6; hold,
-slew and fanout pass in both modes at every corner; 7 SRAM data outputs
-are over their capacitance limit; 14 nets break the antenna rule (route-6:
-305). The router's violations have left u_hist0's south-east pin corner,
-where route-6's stood, and now stand at u_hist1's south-west corner, across
-the middle channel. The clocks check fails on clk_core port skew at one
-late register group, and the own checks fail on clk_core insertion and
-skew, the idle ratio (15.9% against 15%, route-6: 24.7%) and the hold-cell
-share of pclk. The open items stand in signoff/pending with their figures.
+route-9's final database and GDS (runs/route-9.rst) to SIGNOFF FAIL, with
+22 checks passed: setup misses by 0.311 ns on 33 endpoints at slow,
+against 1.572 ns on 1,903 in route-6; hold, slew and fanout pass in both
+modes at every corner; 7 SRAM data outputs are over their capacitance
+limit; 14 nets break the antenna rule (route-6: 305). The router's
+violations have left u_hist0's south-east pin corner, where route-6's
+stood, and now stand at u_hist1's south-west corner across the middle
+channel, where drc finds 30 errors and LVS 21 shorts. The clocks check
+fails on clk_core port skew at one late register group. The own checks
+fail on clk_core insertion and skew, the idle ratio (15.9% against 15%,
+route-6: 24.7%) and the hold-cell share of pclk, and the sign-off's faults
+check can't judge the planted faults of the two own checks that fail on
+the clean design. The open items stand in signoff/pending with their
+figures.
 
 Since route-6 the host read is gathered in two registered stages, quiet
 registers sit behind load-enable gates, and the matcher registers the
