@@ -133,7 +133,22 @@ routing               136 shorts, 243 rule items, at       98 shorts, 232 rule i
                       u_hist1's south-west pin corner      u_hist0's south-east pin corner
 clocks                clk_core port skew 0.712 ns against  pass
                       0.5 at slow (west_word[28])
+lvs                   21 shorts                            18 shorts
+drc                   30 errors (M2.b 23, M4.b 4, M5.b 3)  not run (route-4: 271 with the
+                      without the kit's extra rules        extra rules)
+ir                    0.146% VDD, 0.115% VSS               0.065% VDD, 0.154% VSS
+verdict               SIGNOFF FAIL, 22 passed; failed      SIGNOFF PARTIAL, 23 passed
+                      clocks and faults
 ====================  ===================================  ===================================
+
+The drc errors, the LVS shorts and the routing shorts stand below
+u_hist1's south-west pin corner (x 1380 to 1490 um, y 577 to 650 um) and
+at its south-east corner, across the middle channel from u_hist0's
+corner, which is now clear. The faults check could not judge the planted
+faults of the clock-tree and hold-area checks, since both fail on the
+clean design; clocks and faults had no pending row when the run started
+and have one now. The whole run took 1,105 s for its longest check (rtl),
+with drc at 983 s and lvs at 933 s, at 12 cores.
 
 The 33 setup misses fall in three classes, sorted from the sign-off's
 endpoint list at slow (one-off script):
@@ -186,3 +201,23 @@ extracted wires one of its level-3 buffers takes a stage of 0.832 ns:
 The tree stage balanced this branch on its placement estimate, where it
 did not stand out (route-8's tree database put the latest sink in
 u_detector at 3.393 ns).
+
+6. Views
+========
+
+`make views` wrote the hand-off views of route-9's final database and
+`make check-views` passed at every mode and corner with a tolerance of 25
+ps: 246 figures in func and 262 in shift at each corner, the worst
+difference 15.7 ps at slow. The view gives the earliest clock-to-output
+up to 63.8 ps later than the block in func (m_axis_tlast) and 112.0 ps in
+shift (scan_out[3]) at slow, which the check reports and does not judge;
+a chip-level hold check on those outputs would be optimistic by that
+much. doc/integration.rst, section 11, still gives route-6's figures.
+
+7. Not done
+===========
+
+No fix was tried for the pin corner at u_hist1, the late west-column
+clock subtree, the pclk hold cells or the SRAM output loads in this run.
+The repair stage's first run, which routed to round 10, was stopped in
+its eighth round and left no database.

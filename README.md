@@ -111,8 +111,11 @@ Open items:
   specification 4.3).
 - The design review's R4 pause of ten hop slots is run as a 16-frame
   pause, since the full length takes over ten minutes of simulation.
-- The views and their check (`make views`, `make check-views`) ran on
-  route-6's final database only.
+- The views of route-9's final database pass their check (worst 15.7 ps
+  against 25 ps), but give the earliest clock-to-output up to 112 ps later
+  than the block (scan_out in shift, 63.8 ps on m_axis_tlast in func),
+  which the check reports without judging. doc/integration.rst, section
+  11, still gives route-6's figures.
 
 ## Use
 
