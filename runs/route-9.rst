@@ -146,8 +146,9 @@ u_hist1's south-west pin corner (x 1380 to 1490 um, y 577 to 650 um) and
 at its south-east corner, across the middle channel from u_hist0's
 corner, which is now clear. The faults check could not judge the planted
 faults of the clock-tree and hold-area checks, since both fail on the
-clean design; clocks and faults had no pending row when the run started
-and have one now. The whole run took 1,105 s for its longest check (rtl),
+clean design; clocks and faults had no pending row when the run started.
+With the rows added, `signoff run --only clocks,faults` on the same
+database read both as open. The whole run took 1,105 s for its longest check (rtl),
 with drc at 983 s and lvs at 933 s, at 12 cores.
 
 The 33 setup misses fall in three classes, sorted from the sign-off's
