@@ -41,16 +41,16 @@ the global routes or on placement parasitics.
 | Clock-tree fanout | 8 (kit) | passes (sign-off electrical check; route-6 had six buffers with 16 loads) | 6805669 and 87e3bfe, route-9 |
 | Hold-buffer area | at most 8% in each domain | 1,151 hold cells, 1.62% of cell area; pclk 11.59% (73 cells, 1,192 um2) over the limit, clk_core 1.51%, clk_adc 2.54%; SRAM inputs none (final database) | 6805669 and 87e3bfe, route-9 |
 | Idle power ratio | at most 15% | route-9: 15.9% (idle 1.671 mW, sustained 10.501 mW, final netlist, typical, extracted); route-6: 24.7% | 6805669 and 87e3bfe, route-9 |
-| Outline | 3:2, 52% at the start; die at most 4,240,330 um2 | die fixed at 2,515.20 x 1,685.88 um (4,240,330 um2), core 2,495.04 x 1,663.20 um; 52.4% at the start with route-7's netlist; 58.8% on route-6's final database | f75d709, route-7; b3897c3, route-6 |
+| Outline | 3:2, 52% at the start; die at most 4,240,330 um2 | die fixed at 2,515.20 x 1,685.88 um (4,240,330 um2), core 2,495.04 x 1,663.20 um; 52.4% at the start; 60.0% of the core on route-9's final database | f75d709, route-7; 6805669 and 87e3bfe, route-9 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check | be54b66, CI |
 | Scan | eight chains, lockups at branch changes | 8 chains of 813 to 822 flops, 48 lockups; the flush passes on the final netlist | 6805669 and 87e3bfe, route-9 |
 | Macro supply | every supply bar joined | a via on every Metal4 supply bar of the ten macros (floorplan check) | 4206491, route-4 and CI |
 | Static IR drop | 3% per rail | 0.146% on VDD, 0.115% on VSS (sign-off ir check, static, supplies over the TopMetal1 pins) | 6805669 and 87e3bfe, route-9 |
 | Antennas | sign-off limits | 14 nets over the ratio, worst 411.6 against 200 (route-6: 305, worst 883) | 6805669 and 87e3bfe, route-9 |
 | DRC and LVS | clean | drc 30 errors (M2.b 23, M4.b 4, M5.b 3), without the kit's extra rules; LVS 21 shorts; sign-off routing 136 shorts and 243 rule items; nearly all below u_hist1's south-west pin corner. The router left 158 violations after eleven rounds and the repair stage's antenna routing 338. Route-6: 240 router violations, 98 shorts, LVS 18 shorts, at u_hist0's corner | 6805669 and 87e3bfe, route-9 |
-| Testbench | every run passes | 16 of 16 on RTL; gatesim 20 of 20 on the synthesized and final netlists (sign-off) | 6805669 and 87e3bfe, route-9 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 in control (sign-off mutants check) | 6805669 and 87e3bfe, route-9 |
-| Coverage | 90% of lines and branches | 99.72%, 99.03% (sign-off coverage check) | 6805669 and 87e3bfe, route-9 |
+| Testbench | every run passes | 16 of 16 on RTL; gatesim 20 of 20 on the synthesized and final netlists (sign-off, route-9's RTL); 16 of 16 on the RTL of main with the registered table request (sign-off bench check and CI) | 6805669 and 87e3bfe, route-9; 59bbc6e |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 in control, on route-9's RTL and on main's (sign-off mutants check) | 6805669, route-9; 59bbc6e |
+| Coverage | 90% of lines and branches | 99.72%, 99.03% on route-9's RTL; 99.72%, 99.04% on main's (sign-off coverage check) | 6805669, route-9; 59bbc6e |
 
 ## Status
 
