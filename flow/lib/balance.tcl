@@ -218,6 +218,113 @@ proc buffer_load_enable_gates {branch_patterns cell distance} {
     }
 }
 
+# The placer can leave a load-enable gate's registers in groups on both
+# sides of a macro pair. The tree builder then roots their tree between the
+# groups, on the macros, legalization puts the root on one side and the
+# gate on the other, and the routes go round the pair. In route-9
+# u_host_access's west_word bank took 1.9 ns from its gate to its registers
+# on the extracted routes, about 0.9 ns more than the clock stage's
+# estimate. Before the tree is built, such registers are split where they
+# lie farthest apart until each group spans no more than the given
+# distance (x plus y), and every group but the one nearest the gate gets a
+# copy of the gate at its centre, on the same clock, enable and scan enable.
+proc split_spread_gates {branch_patterns distance report} {
+    set block   [ord::get_db_block]
+    set channel [open $report w]
+    set limit   [ord::microns_to_dbu $distance]
+    set copies  0
+    foreach gate [$block getInsts] {
+        if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
+        set name [string map {\\/ /} [$gate getName]]
+        set branch 0
+        foreach pattern $branch_patterns {
+            if {[string match $pattern $name]} {
+                set branch 1
+            }
+        }
+        set output [$gate findITerm GCLK]
+        if {$branch || [$output getNet] eq "NULL"} continue
+
+        set loads {}
+        foreach term [[$output getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads [concat $term [pin_location $term]]
+            }
+        }
+        set groups [list $loads]
+        set done {}
+        while {[llength $groups]} {
+            set groups [lassign $groups group]
+            set xs [lmap load $group {lindex $load 1}]
+            set ys [lmap load $group {lindex $load 2}]
+            set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {$width + $height <= $limit} {
+                lappend done $group
+                continue
+            }
+            set axis [expr {$width >= $height ? 1 : 2}]
+            set sorted [lsort -integer -index $axis $group]
+            set cut 1
+            set widest -1
+            for {set index 1} {$index < [llength $sorted]} {incr index} {
+                set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+                if {$gap > $widest} {
+                    set widest $gap
+                    set cut $index
+                }
+            }
+            lappend groups [lrange $sorted 0 $cut-1] [lrange $sorted $cut end]
+        }
+        if {[llength $done] < 2} continue
+
+        # the group nearest the gate keeps it
+        lassign [pin_location $output] gate_x gate_y
+        set nearest 0
+        set least ""
+        for {set index 0} {$index < [llength $done]} {incr index} {
+            foreach load [lindex $done $index] {
+                set reach [expr {abs([lindex $load 1] - $gate_x) + abs([lindex $load 2] - $gate_y)}]
+                if {$least eq "" || $reach < $least} {
+                    set least $reach
+                    set nearest $index
+                }
+            }
+        }
+        set part 0
+        for {set index 0} {$index < [llength $done]} {incr index} {
+            set group [lindex $done $index]
+            set xs [lmap load $group {lindex $load 1}]
+            set ys [lmap load $group {lindex $load 2}]
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            puts $channel [format "%-16s group %d: %2d loads at (%.1f, %.1f)%s" $name $index [llength $group] \
+                [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [expr {$index == $nearest ? ", the gate" : ""}]]
+            if {$index == $nearest} continue
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_part[incr part]]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$copy getName]_net]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach load $group {
+                set term [lindex $load 0]
+                $term disconnect
+                $term connect $net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+    }
+    puts $channel "$copies gate copies for groups over $distance um"
+    close $channel
+    utl::info FLW 13 "$copies load-enable gate copies for registers over $distance um apart"
+    global_connect
+    detailed_placement
+}
+
 # the tree builder's chains
 proc remove_tree_chains {} {
     set chains [lmap inst [[ord::get_db_block] getInsts] {
@@ -492,8 +599,9 @@ proc split_far_clock_loads {cell distance diameter report} {
 
 # In shift, clk_scan enters every domain at its root mux. The domains whose
 # registers arrive earlier than the latest get a chain on the mux's clk_scan
-# input, so the functional clocks keep their trees as they are.
-proc balance_scan_legs {muxes scan_port delay_cell step report} {
+# input, so the functional clocks keep their trees as they are. A mux named
+# in trim gets that many buffers fewer than the level asks.
+proc balance_scan_legs {muxes scan_port delay_cell step trim report} {
     set channel [open $report w]
     create_clock -name scan_balance -period 40.0 [get_ports $scan_port]
     set_propagated_clock [get_clocks scan_balance]
@@ -510,6 +618,9 @@ proc balance_scan_legs {muxes scan_port delay_cell step report} {
         set inserted 0
         dict for {mux mean} $means {
             set count [expr {int(round(($level - $mean) / $step))}]
+            if {[dict exists $trim $mux]} {
+                set count [expr {$count - [dict get $trim $mux]}]
+            }
             puts $channel [format "pass %d: %-24s registers at %.3f ns, level %.3f ns, %2d buffers" \
                 $pass $mux $mean $level [expr {max(0, $count)}]]
             if {$count <= 0} continue

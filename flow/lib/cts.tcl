@@ -34,6 +34,7 @@ if {$step eq "tree"} {
     set_dont_use [get_lib_cells $dont_use_cells]
 
     join_lockups $always_on_group
+    split_spread_gates $clock_branch_gates $clock_gate_spread $report_dir/5_cts.gate_split.rpt
 
     # The tree follows clk_core, clk_adc and pclk through their muxes, with
     # test_mode at 0, and is the same tree that clk_scan uses in shift. Its
@@ -77,7 +78,7 @@ if {$step eq "tree"} {
     balance_clock_tree $roots $macro_clock_offset $clock_delay_cell $clock_cluster_diameter $clock_leaf_window \
         $report_dir/5_cts.balance.rpt
     balance_scan_legs [dict keys $clock_roots] $scan_clock_port $clock_delay_cell $clock_delay_step \
-        $report_dir/5_cts.scan_legs.rpt
+        $scan_leg_trim $report_dir/5_cts.scan_legs.rpt
 
     set wide [wide_clock_nets $clock_cluster_size]
     if {[llength $wide]} {

@@ -77,6 +77,80 @@ report_slack "Detailed routes, func"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco.drv_before.rpt
 
 # ============================================================================
+# Hold cells the extraction does not need
+# ============================================================================
+
+# The clock and global-route stages repair hold on estimates. In route-9
+# the clock stage's shift repair put delay cells on 18 APB read-data
+# outputs, which keep over 0.16 ns of hold slack without them on the
+# extraction. A hold cell is removed where every path through it keeps the
+# margin less the delay of every hold cell on the path, in both modes and
+# at every corner.
+proc hold_cells_needed {names} {
+    set needed {}
+    foreach name $names {
+        foreach corner $::flow_corners {
+            foreach path_end [find_timing_paths -through [get_pins $name/X] -path_delay min -corner $corner \
+                -group_path_count 10 -endpoint_path_count 1] {
+                set delay 0.0
+                set input 0.0
+                foreach point [get_property $path_end points] {
+                    set pin [get_full_name [get_property $point pin]]
+                    if {[regexp {^hold\d+/A$} $pin]} {
+                        set input [get_property $point arrival]
+                    } elseif {[regexp {^hold\d+/X$} $pin]} {
+                        set delay [expr {$delay + [get_property $point arrival] - $input}]
+                    }
+                }
+                if {[get_property $path_end slack] - $delay < $::hold_margin_ns} {
+                    dict set needed $name 1
+                }
+            }
+        }
+    }
+    return [dict keys $needed]
+}
+
+set hold_names [lmap inst [$block getInsts] {
+    if {![regexp {^hold\d+$} [$inst getName]]} continue
+    $inst getName
+}]
+set needed [hold_cells_needed $hold_names]
+time_mode shift
+set needed [lsort -unique [concat $needed [hold_cells_needed $hold_names]]]
+
+# remove_buffers refuses the kit's delay cells (RSZ-0097), so each cell's
+# loads move to its input net. A cell that drives a port stays.
+set spare {}
+foreach name $hold_names {
+    set cell   [$block findInst $name]
+    set input  [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
+    if {$name in $needed || [llength [$output getBTerms]]} continue
+    foreach term [$output getITerms] {
+        if {[$term isInputSignal]} {
+            $term disconnect
+            $term connect $input
+        }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    lappend spare $name
+}
+utl::report "[llength $spare] of [llength $hold_names] hold cells removed"
+
+# A net that took over a removed cell's loads keeps its wire to the cell's
+# old pin. That wire goes now, and the net is routed again with the
+# repair's nets.
+foreach net [changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+time_mode func
+report_slack "Spare hold cells removed, func"
+
+# ============================================================================
 # Repair in func
 # ============================================================================
 
@@ -166,6 +240,11 @@ foreach inst [$block getInsts] {
 }
 set changed_count [dict size $nets]
 
+# the nets that took over a removed hold cell's loads
+foreach net [changed_nets] {
+    dict set nets [$net getName] $net
+}
+
 # The router cannot read back its own wires that end in an extended point
 # (decoder code 5, POINT_EXT), found at macro pins, and stops on them with
 # DRT-1010, so those nets are routed again too.
@@ -187,7 +266,7 @@ dict for {name net} $nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-utl::report "$changed_cells cells new, resized or moved, $changed_count nets on them and [expr {[dict size $nets] - $changed_count}] with extended wire ends rerouted"
+utl::report "$changed_cells cells new, resized or moved, $changed_count nets on them and [expr {[dict size $nets] - $changed_count}] with extended wire ends or a removed hold cell rerouted"
 
 global_route -end_incremental
 check_placement -verbose

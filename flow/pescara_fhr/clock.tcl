@@ -48,8 +48,22 @@ set clock_split_distance 200
 set scan_clock_port clk_scan
 set clock_branch_gates {u_chan_gate/* u_capture_gate/* u_matcher_gate/* u_decoder_gate/*}
 
+# In shift the APB ports are timed against the mean clk_scan arrival, a
+# register in the clk_core tree, and the 5% derates count on both whole
+# clock paths, since a reference pin earns no common-path credit. The APB
+# leg therefore stands two chain buffers (0.11 ns at fast) before the level.
+# On route-9's extraction this centres the APB port hold window at fast:
+# without hold cells the worst input goes from -0.073 to +0.035 ns and the
+# worst output from +0.184 to +0.087 ns.
+set scan_leg_trim {u_apb_clk_mux/u_mux 2}
+
 # a load-enable gate whose output reaches further gets a buffer beside it (um)
 set clock_gate_reach       50
+
+# A load-enable gate whose registers span more than this (x plus y, um) gets
+# a copy for each group of them. In route-9 the two banks that came latest
+# spanned 1,068 and 1,688 um across the u_coef and u_hist1 pair.
+set clock_gate_spread      800
 
 # register nets further than this from their domain's mean arrival get
 # delay buffers or a stronger driver
