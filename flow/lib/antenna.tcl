@@ -17,6 +17,9 @@ set_dont_use [get_lib_cells $dont_use_cells]
 foreach {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+foreach {box layer adjustment} $route_region_adjustment {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+}
 
 # OpenSTA can neither replace nor unset an input delay with a reference
 # pin, so a mode is timed on a cleared timer, with the sign-off helper's

@@ -20,6 +20,9 @@ set_dont_use [get_lib_cells $dont_use_cells]
 foreach {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+foreach {box layer adjustment} $route_region_adjustment {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+}
 
 # A few hundred overflow stay where the detours round the middle macro pair
 # meet the matcher at the east end of the lower band. They are left to

@@ -16,6 +16,9 @@ set_dont_use [get_lib_cells $dont_use_cells]
 foreach {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+foreach {box layer adjustment} $route_region_adjustment {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+}
 set block [ord::get_db_block]
 
 # the pins of every net before the repair

@@ -16,6 +16,26 @@ set route_layer_adjustment {
     Metal5      0.10
 }
 
+# The macros' pin escapes take tracks that the global router's grid does not
+# count. Below u_hist1's south-west pin corner (x 1,411.7, y 646.4 um) the
+# global-route stage's repair and incremental routes took Metal3 to 105.7%
+# of its free tracks in run route-12, and detailed routing left its 103
+# shorts and all of its drc errors there (runs/route-12.rst). The routers
+# get less of that window, so that its nets are routed round it from the
+# first global route on. Each entry: x0 y0 x1 y1 in um, layer, adjustment.
+# On route-12's clock-tree database, 0.5 on Metal3 took that window's
+# Metal3 after the global-route stage from 105.7% to 58.7% (226 to 14
+# cells over 90%), and its Metal5 from 69.4% to 90.7%; setup after the
+# stage's repair read -0.496 ns against -0.481 ns.
+#
+# Only the horizontal Metal3 is adjusted: a region adjustment on the
+# vertical Metal2 or Metal4 raised those layers' resources over the whole
+# die (Metal2 from 469,286 to 1,385,338 in the trial) and the routes grew
+# 2.5%.
+set route_region_adjustment {
+    {1370 560 1510 646} Metal3 0.50
+}
+
 set antenna_diode         sg13g2_antennanp
 set antenna_iterations    5
 set antenna_ratio_margin  30
