@@ -325,6 +325,27 @@ proc split_spread_gates {branch_patterns distance report} {
     detailed_placement
 }
 
+# A branch named here gets the given number of delay cells after its gate,
+# once the tree is balanced, so that its registers capture that much later
+# than the level (useful skew for the paths that end in it).
+proc delay_branches {clock branches cell report} {
+    set channel [open $report w]
+    set block [ord::get_db_block]
+    dict for {name count} $branches {
+        set gate [$block findInst [string map {/ \\/} $name]]
+        if {$gate eq "NULL"} {
+            close $channel
+            utl::error FLW 14 "delayed branch $name not found"
+        }
+        set before [mean_arrival [sinks_below $gate] register]
+        insert_chain_after_gate $clock $gate $count $cell
+        estimate_parasitics -placement
+        set after [mean_arrival [sinks_below $gate] register]
+        puts $channel [format "%-24s %d delay cells, registers from %.3f to %.3f ns" $name $count $before $after]
+    }
+    close $channel
+}
+
 # the tree builder's chains
 proc remove_tree_chains {} {
     set chains [lmap inst [[ord::get_db_block] getInsts] {

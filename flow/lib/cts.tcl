@@ -77,6 +77,7 @@ if {$step eq "tree"} {
     move_late_gates_to_hub $clock_branch_gates [lindex $clock_roots 0] clkbuf_gates_core_clk $clock_cluster_size
     balance_clock_tree $roots $macro_clock_offset $clock_delay_cell $clock_cluster_diameter $clock_leaf_window \
         $report_dir/5_cts.balance.rpt
+    delay_branches clk_core $clock_branch_delays $clock_delay_cell $report_dir/5_cts.branch_delays.rpt
     balance_scan_legs [dict keys $clock_roots] $scan_clock_port $clock_delay_cell $clock_delay_step \
         $scan_leg_trim $report_dir/5_cts.scan_legs.rpt
 

@@ -57,6 +57,20 @@ set clock_branch_gates {u_chan_gate/* u_capture_gate/* u_matcher_gate/* u_decode
 # worst output from +0.184 to +0.087 ns.
 set scan_leg_trim {u_apb_clk_mux/u_mux 2}
 
+# The detection path (u_detector's report into the matcher's entries and
+# answer) is fixed at one core cycle by the specification and failed setup
+# at sign-off in route-12 by up to 0.476 ns, with the report registers'
+# clock (capture tree) 0.31 ns later than the matcher entry's. The
+# matcher's branch is therefore delayed by two delay cells (about 0.26 ns
+# at slow, 0.12 ns at fast) after balancing. In route-12 every path into the
+# matcher from other units kept at least 0.29 ns of hold slack at fast, and
+# every path out of it at least 2.94 ns of setup slack at slow; the hold
+# repair stages time the new arrivals in both modes. On route-12's scan
+# database the matcher's registers moved from 3.010 to 3.269 ns on the
+# clock stage's estimate, and setup at the end of the clock stage from
+# -0.374 to -0.142 ns (TNS -83.4 to -8.7 ns).
+set clock_branch_delays {u_matcher_gate/u_gate 2}
+
 # a load-enable gate whose output reaches further gets a buffer beside it (um)
 set clock_gate_reach       50
 
