@@ -756,6 +756,17 @@ branches are balanced against the ungated branch, since the short paths
 between them would otherwise become hold paths at the fast corner. The
 kit's fanout limit of 8 applies to the tree too.
 
+Three choices depart from plain balancing. The matcher's branch stands two
+delay cells (about 0.26 ns at slow, 0.12 ns at fast) after the level, so
+that the one-cycle report into the matcher's entries and answer captures
+later than it launches from the detector; every path into the matcher from
+other units keeps hold at fast, and every path out of it keeps over 2.9 ns
+of setup at slow. A load-enable gate whose registers lie more than 800 um
+apart (x plus y) is copied at each group of them, so that no leaf net runs
+round a macro pair. In shift, the APB domain's clk_scan leg stands two
+chain cells before the level, which centres the hold window of the APB
+ports, timed against clk_scan, at the fast corner.
+
 10. Power
 =========
 

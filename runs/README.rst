@@ -254,6 +254,33 @@ final database. DRC is the detailed router's own violation count.
      - 0
      - 206 after ten rounds, 463 after the repair stage
      - 1,211,375 (final)
+   * - trial A on route-12's scan database: gate copies, APB scan leg
+     - 9621a51
+     - global route (stage's figures)
+     - -0.692
+     - -215.4
+     - +0.082
+     - 0
+     - not run
+     - not read
+   * - trial B on route-12's clock-tree database: Metal3 region adjustment
+     - 82fc630 on d6bea54
+     - global route (stage's figures)
+     - -0.496
+     - -118.5
+     - +0.081
+     - 0
+     - not run
+     - not read
+   * - trial D on route-12's scan database: A with the matcher branch delay
+     - ca5d358 without 82fc630
+     - global route (stage's figures)
+     - -0.516
+     - -67.7
+     - +0.082
+     - 0
+     - not run
+     - not read
 
 Records:
 
@@ -294,6 +321,8 @@ Records:
   registered table request withdrawn
 - route-12.rst: a clean checkout built by `make signoff`, its whole
   sign-off and own checks, and the u_hist1 corner at global route
+- release-1.0.rst: the trials A to D on route-12's databases that chose
+  the release's flow changes, and the release run
 - rtl_freeze.rst: the RTL freeze, the outline it gives, and the changes
   after it
 - scan_flush.rst, reset_xcheck.rst, own_checks.rst, idle_ratio.rst: the
