@@ -271,7 +271,12 @@ dict for {name net} $nets {
 }
 utl::report "$changed_cells cells new, resized or moved, $changed_count nets on them and [expr {[dict size $nets] - $changed_count}] with extended wire ends or a removed hold cell rerouted"
 
-global_route -end_incremental
+# As in the global-route stage, congestion left by the incremental route
+# is left to detailed routing. In the release run's first attempt (ca5d358)
+# this route stopped the stage with GRT-0116, after 534 of 950 hold cells
+# had been removed and 5,874 nets were routed again.
+grt::set_allow_congestion 1
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 global_connect
 
@@ -324,7 +329,7 @@ dict for {name net} $nets {
     }
 }
 utl::report "[dict size $nets] nets take a diode and are routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
