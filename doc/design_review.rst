@@ -23,6 +23,9 @@ worked out and the units were first tested. F1 to F4 come from the review of
 the changed floorplan (specification 9.2), which had the requirements and the
 specification only. C1 to C6 come from the review of run route-6's
 sign-off, which had the run records, the flow and the sign-off's reports.
+D1 to D4 were found in the records of runs route-9 to route-12, by reading
+their paths, congestion maps and clock arrivals; each fix was tried on
+route-12's databases before release 1.0 (runs/release-1.0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +266,35 @@ sign-off, which had the run records, the flow and the sign-off's reports.
      - No rail via stack within a box at each end of every macro pin edge
        where its rail keeps another (9.2).
      - run route-7 (router violations, congestion map)
+   * - D1
+     - Below u_hist1's south-west pin corner the global-route stage's repair
+       and incremental routes took Metal3 to 105.7% of its free tracks, and
+       route-12's routing shorts, drc errors and LVS shorts all lay there.
+     - serious
+     - Every global route gives Metal3 half its tracks in that window
+       (specification 9.2, the flow's route settings).
+     - run release-1.0 (router violations, routing, drc, lvs, congestion
+       map)
+   * - D2
+     - Load-enable gates of u_host_access's word banks had their registers
+       spread across a macro pair, and their leaf nets ran round it; they
+       set clk_core's insertion (route-12: 3.589 ns at slow).
+     - moderate
+     - A gate whose registers lie over 800 um apart is copied at each group
+       of them (9.4).
+     - run release-1.0 (check-clock-tree)
+   * - D3
+     - pclk's hold cells stood on the APB ports, repaired in shift against
+       clk_scan through the APB scan leg, and took 17.46% of the domain's
+       area in route-12.
+     - moderate
+     - The APB scan leg stands two chain cells shorter, and the repair
+       stage removes hold cells that the extraction does not need (9.4).
+     - run release-1.0 (check-hold-area)
+   * - D4
+     - The detector's report registers were clocked 0.31 ns after the
+       matcher entries that capture the one-cycle detection path, which
+       failed setup by 0.476 ns in route-12.
+     - serious
+     - The matcher's branch stands two delay cells after the level (9.4).
+     - run release-1.0 (slack)

@@ -721,7 +721,9 @@ edge, so that every supply bar of every macro gets a via. The stacked vias
 from a TopMetal1 stripe to the rails take two Metal2 and two Metal4 tracks
 at every rail, so none stands within 20 um inside or 30 um beyond either
 end of a macro pin edge, to 40 um out from that edge, where its rail keeps
-another stack. Signals route on
+another stack. Below u_hist1's south-west pin corner, where the pin
+escapes meet the matcher's traffic in the lower band, every global route
+gives Metal3 half its tracks in 1370 to 1510 by 560 to 646 um. Signals route on
 Metal1 to Metal5, and TopMetal2 is left to the chip. The static drop is held
 to 3% per rail.
 
