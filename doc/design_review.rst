@@ -274,7 +274,7 @@ route-12's databases before release 1.0 (runs/release-1.0.rst).
      - Every global route gives Metal3 half its tracks in that window
        (specification 9.2, the flow's route settings).
      - run release-1.0 (router violations, routing, drc, lvs, congestion
-       map)
+       map): Metal3 in the window 61.3%, routing and drc pass; closed
    * - D2
      - Load-enable gates of u_host_access's word banks had their registers
        spread across a macro pair, and their leaf nets ran round it; they
@@ -282,7 +282,8 @@ route-12's databases before release 1.0 (runs/release-1.0.rst).
      - moderate
      - A gate whose registers lie over 800 um apart is copied at each group
        of them (9.4).
-     - run release-1.0 (check-clock-tree)
+     - run release-1.0 (check-clock-tree): insertion 3.589 to 3.476 ns at
+       slow, skew 1.398 ns; open
    * - D3
      - pclk's hold cells stood on the APB ports, repaired in shift against
        clk_scan through the APB scan leg, and took 17.46% of the domain's
@@ -290,11 +291,12 @@ route-12's databases before release 1.0 (runs/release-1.0.rst).
      - moderate
      - The APB scan leg stands two chain cells shorter, and the repair
        stage removes hold cells that the extraction does not need (9.4).
-     - run release-1.0 (check-hold-area)
+     - run release-1.0 (check-hold-area): pclk 13.40%; open
    * - D4
      - The detector's report registers were clocked 0.31 ns after the
        matcher entries that capture the one-cycle detection path, which
        failed setup by 0.476 ns in route-12.
      - serious
      - The matcher's branch stands two delay cells after the level (9.4).
-     - run release-1.0 (slack)
+     - run release-1.0 (slack): launch to capture 0.075 ns, setup -0.523
+       ns on 463 endpoints; open

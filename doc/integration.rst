@@ -351,8 +351,9 @@ Interface constraints  read on the block's own database in place of its
 LEF                    supply pins compared with the TopMetal1 shapes of the
                        final database, signal pins with the final stage's
                        abstract; not read into a chip floorplan
-GDS                    the sign-off's drc, lvs, routing and antenna checks,
-                       which are open (record of run route-12, section 3)
+GDS                    the sign-off's drc and routing checks, which pass,
+                       and its lvs and antenna checks, which are open
+                       (record of release 1.0, section 4)
 Netlists               the sign-off's gate-level simulation on the final
                        stage's netlist, which also holds the antenna diodes;
                        pescara_fhr.physical.v not read by an LVS run
@@ -362,9 +363,10 @@ SPEF                   read by the view check and the clock-tree check
 11. Figures of the current database
 ===================================
 
-Every figure in this section is from the final database of run route-12
-(a0a55e3, a clean checkout built by `make signoff`), the latest run with
-a final database, views and a whole sign-off. The tables are written by
+Every figure in this section is from the final database of release 1.0
+(da70908, a clean checkout of ca5d358 built by `make signoff`, with the
+repair stage run again at da70908), the latest run with a final database,
+views and a whole sign-off. The tables are written by
 scripts/integration_figures.py from that run's build, the sign-off's
 report and the output of the clock-tree check and the view check. The
 figures are replaced after each such run, and no other section holds a
@@ -381,10 +383,10 @@ has no target in shift and is reported only.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_adc   func   1.417 / 0.078  0.883 / 0.047  0.582 / 0.033
-clk_core  func   3.589 / 1.231  2.342 / 0.780  1.589 / 0.517
-pclk      func   1.353 / 0.106  0.855 / 0.055  0.566 / 0.033
-clk_scan  shift  4.942 / 1.231  3.175 / 0.780  2.130 / 0.517
+clk_adc   func   1.419 / 0.073  0.885 / 0.050  0.582 / 0.033
+clk_core  func   3.476 / 1.398  2.322 / 0.971  1.606 / 0.691
+pclk      func   1.371 / 0.107  0.866 / 0.055  0.571 / 0.033
+clk_scan  shift  4.737 / 1.398  3.093 / 0.971  2.102 / 0.691
 ========  =====  =============  =============  =============
 
 The Liberty views give each clock's latest and earliest register clock
@@ -394,10 +396,10 @@ rising edge of each, latest over earliest, in ns.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_core  func   3.557 / 2.279  2.323 / 1.503  1.578 / 1.030
-clk_adc   func   1.389 / 1.267  0.866 / 0.791  0.572 / 0.521
-pclk      func   1.318 / 1.225  0.834 / 0.768  0.553 / 0.504
-clk_scan  shift  4.814 / 3.530  3.101 / 2.276  2.088 / 1.536
+clk_core  func   3.444 / 2.004  2.302 / 1.298  1.594 / 0.877
+clk_adc   func   1.391 / 1.275  0.868 / 0.795  0.572 / 0.522
+pclk      func   1.337 / 1.245  0.845 / 0.780  0.559 / 0.512
+clk_scan  shift  4.608 / 3.162  3.019 / 2.009  2.060 / 1.339
 ========  =====  =============  =============  =============
 
 The interface constraints move the budgets by the reference register's
@@ -407,9 +409,9 @@ are listed below, late over early, in ns.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_core  func   3.099 / 2.753  2.001 / 1.772  1.360 / 1.203
-pclk      func   1.365 / 1.192  0.873 / 0.758  0.578 / 0.500
-clk_scan  shift  4.531 / 4.043  2.881 / 2.560  1.914 / 1.695
+clk_core  func   3.426 / 3.057  1.800 / 1.579  1.205 / 1.063
+pclk      func   1.392 / 1.214  0.885 / 0.767  0.584 / 0.505
+clk_scan  shift  3.883 / 3.461  2.674 / 2.371  1.804 / 1.591
 ========  =====  =============  =============  =============
 
 11.2 Static IR drop
@@ -417,14 +419,14 @@ clk_scan  shift  4.531 / 4.043  2.881 / 2.560  1.914 / 1.695
 
 The sign-off's ir check ran on the final database with every TopMetal1
 stripe held at the supply and the power of the workload run at the typical
-corner (4.702 mW). Its figures are listed below against the block's share
+corner (4.640 mW). Its figures are listed below against the block's share
 of section 3.3.
 
 ====  ================  =====
 Rail  Drop              Share
 ====  ================  =====
-VDD   0.099% (1.19 mV)  0.5%
-VSS   0.271% (3.25 mV)  0.5%
+VDD   0.093% (1.11 mV)  0.5%
+VSS   0.249% (2.99 mV)  0.5%
 ====  ================  =====
 
 11.3 Scan chains
@@ -454,19 +456,19 @@ Its results are listed below with the number of figures compared, the
 largest difference between view and block, and how much later than the
 block the view gives the earliest clock-to-output.
 
-=====  ======  =======  ===============  ====================
+=====  ======  =======  ===============  ======================
 Mode   Corner  Figures  Difference (ps)  Earliest output (ps)
-=====  ======  =======  ===============  ====================
-func   slow    246      20.4             61.5 (m_axis_tlast)
-func   typ     246      12.2             48.6 (m_axis_tlast)
-func   fast    246      7.4              38.0 (m_axis_tlast)
-shift  slow    262      20.5             104.7 (scan_out[4])
-shift  typ     262      12.2             77.8 (scan_out[5])
-shift  fast    262      7.3              59.8 (scan_out[7])
-=====  ======  =======  ===============  ====================
+=====  ======  =======  ===============  ======================
+func   slow    246      21.9             68.6 (s_apb_prdata[4])
+func   typ     246      13.2             46.8 (m_axis_tlast)
+func   fast    246      7.9              39.7 (m_axis_tlast)
+shift  slow    262      21.9             102.4 (scan_out[7])
+shift  typ     262      13.1             77.9 (scan_out[5])
+shift  fast    262      8.0              59.6 (scan_out[3])
+=====  ======  =======  ===============  ======================
 
 The earliest clock-to-output of the views is later than the block's by up
-to 104.7 ps on scan_out in shift and 61.5 ps on m_axis_tlast in func,
+to 102.4 ps on scan_out in shift and 68.6 ps on s_apb_prdata[4] in func,
 which the check reports without judging. A chip-level hold check on those
 outputs with the views is optimistic by that much.
 
@@ -476,7 +478,7 @@ listed below, in ns, for the path from the chip's reset source to the pin.
 ==========  =====  =======  =====
 Reset       Slow   Typical  Fast
 ==========  =====  =======  =====
-presetn     7.081  7.568    7.836
-rst_adc_n   6.587  7.254    7.625
-rst_core_n  6.649  7.276    7.630
+presetn     7.013  7.532    7.811
+rst_adc_n   5.976  6.874    7.370
+rst_core_n  7.190  7.625    7.867
 ==========  =====  =======  =====

@@ -281,6 +281,15 @@ final database. DRC is the detailed router's own violation count.
      - 0
      - not run
      - not read
+   * - release-1.0, clean checkout of ca5d358, repair stage again at da70908
+     - da70908
+     - final, GDS, views, whole sign-off and own checks
+     - -0.523 (sign-off)
+     - -54.4 (sign-off)
+     - met in both modes (sign-off, +0.039)
+     - 0
+     - 23 after eleven rounds; 0 after the repair stage
+     - 1,207,000 (sign-off record)
 
 Records:
 
@@ -322,7 +331,8 @@ Records:
 - route-12.rst: a clean checkout built by `make signoff`, its whole
   sign-off and own checks, and the u_hist1 corner at global route
 - release-1.0.rst: the trials A to D on route-12's databases that chose
-  the release's flow changes, and the release run
+  the release's flow changes, and release 1.0's run, sign-off and own
+  checks
 - rtl_freeze.rst: the RTL freeze, the outline it gives, and the changes
   after it
 - scan_flush.rst, reset_xcheck.rst, own_checks.rst, idle_ratio.rst: the
@@ -330,4 +340,4 @@ Records:
 
 runs/signoff.csv is written by `signoff run --record` and holds the
 block's main sign-off figures, against which later runs are compared; its
-present figures are route-12's.
+present figures are release 1.0's.
