@@ -158,8 +158,8 @@ verdict               SIGNOFF FAIL, 25 passed; failed      SIGNOFF FAIL, 22 pass
 ====================  ===================================  ===================================
 
 All 463 setup misses end in the matcher (one-off script on the sign-off's
-endpoint list at slow): 462 from u_detector/report_phase_held[0] and its
-neighbours into the entries and the answer (worst -0.523 ns into
+endpoint list at slow): 462 from u_detector's report registers into the
+matcher's registers (worst -0.523 ns, from report_phase_held[0] into
 u_matcher/entry[3].opener[4], TNS -54.3 ns), and one inside the matcher
 (-0.040 ns). On the worst path the report register's clock arrives at
 2.816 ns and the entry's at 2.741 ns, 0.075 ns apart where route-12's were
