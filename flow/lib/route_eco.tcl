@@ -237,6 +237,27 @@ report_slack "Spare hold cells removed, func"
 # Repair in func
 # ============================================================================
 
+# The router cannot read back its own wires that end in an extended point
+# (decoder code 5, POINT_EXT), found at macro pins, and stops on them with
+# DRT-1010, so those nets are routed again too. Their wires go before the
+# incremental global route starts (see below).
+set extended {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    $decoder begin $wire
+    while {[set code [$decoder next]] != 12} {
+        if {$code == 5} {
+            dict set extended [$net getName] $net
+            break
+        }
+    }
+}
+dict for {name net} $extended {
+    odb::dbWire_destroy [$net getWire]
+}
+
 # each cell's master and location before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -328,35 +349,29 @@ foreach net [changed_nets] {
     dict set nets [$net getName] $net
 }
 
-# The router cannot read back its own wires that end in an extended point
-# (decoder code 5, POINT_EXT), found at macro pins, and stops on them with
-# DRT-1010, so those nets are routed again too.
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} continue
-    $decoder begin $wire
-    while {[set code [$decoder next]] != 12} {
-        if {$code == 5} {
-            dict set nets [$net getName] $net
-            break
-        }
-    }
-}
-
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-utl::report "$changed_cells cells new, resized or moved, $changed_count nets on them and [expr {[dict size $nets] - $changed_count}] with extended wire ends or a removed hold cell rerouted"
-
 # As in the global-route stage, congestion left by the incremental route
 # is left to detailed routing. In the release run's first attempt (ca5d358)
 # this route stopped the stage with GRT-0116, after 534 of 950 hold cells
 # had been removed and 5,874 nets were routed again.
+#
+# The global router counts every wire that stands when the incremental
+# route starts as a blockage, and frees a wire's tracks only where it
+# destroys the wire itself, on the nets whose pins the repair changed. A
+# wire destroyed here before its end stayed a blockage for every net that
+# it routed: in release 1.1 about 6,000 such wires were left standing in
+# its grid, and 21 nets came out over 1,000 um longer than before, round
+# the whole macro area. The nets' remaining wires therefore go after the
+# route, and the extended-end nets' before it starts.
 grt::set_allow_congestion 1
 global_route -end_incremental -allow_congestion
+set destroyed 0
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+utl::report "$changed_cells cells new, resized or moved, $changed_count nets on them, [dict size $extended] with extended wire ends and [expr {[dict size $nets] - $changed_count}] more on a removed hold cell routed again; $destroyed wires left after the global route"
 check_placement -verbose
 global_connect
 
@@ -384,7 +399,9 @@ write_stage 7_eco.routes
 # the nets that take one are routed again. Routing them again can break
 # the rule on other nets, so the repair goes round until the check is
 # clean. On the release 1.0 database a single round left 21 nets over the
-# ratio, a second left one and a third none.
+# ratio, a second left one and a third none. In release 1.1 four rounds
+# went from 217 nets to 43, 3, 2 and 2, two new nets breaking the rule in
+# each of the last rounds, so the repair goes up to eight rounds.
 #
 # The kit's Magic reading of the GDS closes each via layer by 0.105 um
 # after growing it by 5 nm, to join via arrays, and then opens it by
@@ -396,7 +413,7 @@ write_stage 7_eco.routes
 set cut_layers    {Via1 Via2 Via3 Via4}
 set cut_gap       0.22
 set cut_overlap   0.18
-set antenna_rounds 4
+set antenna_rounds 8
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     check_antennas -report_file $report_dir/7_eco.antenna_round$round.rpt
     set violations [antenna_nets $report_dir/7_eco.antenna_round$round.rpt]
@@ -411,6 +428,21 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
         dict set cells_before [$inst getName] 1
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
+        }
+    }
+
+    # the facing cuts' nets lose their wires before the incremental route
+    # starts, so that they stand as no blockage in its grid
+    set blocks {}
+    set cut_nets {}
+    foreach pair $pairs {
+        lassign $pair layer net box
+        utl::report "Round $round: [$net getName] routed again without its $layer cut at [lmap value $box {ord::dbu_to_microns $value}]"
+        lassign $box x1 y1 x2 y2
+        lappend blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2]
+        dict set cut_nets [$net getName] $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
 
@@ -430,22 +462,16 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     }
     set diode_nets [dict size $nets]
 
-    set blocks {}
-    foreach pair $pairs {
-        lassign $pair layer net box
-        utl::report "Round $round: [$net getName] routed again without its $layer cut at [lmap value $box {ord::dbu_to_microns $value}]"
-        lassign $box x1 y1 x2 y2
-        lappend blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2]
-        dict set nets [$net getName] $net
-    }
-
+    # the diodes' nets, whose pins changed, lose their wires in the global
+    # router, which frees their tracks; any wire left goes after it
+    global_route -end_incremental -allow_congestion
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    set nets [dict merge $nets $cut_nets]
     utl::report "Round $round: $diode_nets nets take a diode, [dict size $nets] nets routed again"
-    global_route -end_incremental -allow_congestion
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED

@@ -56,10 +56,12 @@ set clock_branch_gates {u_chan_gate/* u_capture_gate/* u_matcher_gate/* u_decode
 # APB inputs 0.010 to 0.229 ns of hold slack without their hold cells and
 # the read-data outputs 0.166 to 0.243 ns, so 54 inputs kept a hold cell at
 # the repair's margin of 0.08 ns and the pclk hold cells came to 13.4% of
-# the domain. One buffer more moves that window about 0.055 ns towards the
-# inputs, which leaves about 8 of them below the margin and every output
-# above it.
-set scan_leg_trim {u_apb_clk_mux/u_mux 3}
+# the domain. With three (release 1.1) the window moved only about 0.04 ns:
+# the worst input kept 0.053 ns (median 0.087 ns) and the worst output
+# 0.131 ns at fast without hold cells, and all 54 inputs kept theirs. A
+# fourth buffer puts the worst input and the worst output near 0.09 ns,
+# both above the margin.
+set scan_leg_trim {u_apb_clk_mux/u_mux 4}
 
 # The detection path (u_detector's report into the matcher's entries and
 # answer) is fixed at one core cycle by the specification and failed setup
