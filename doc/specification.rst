@@ -732,7 +732,7 @@ Two via cuts of different nets never stand at the minimum spacing of
 reading of the GDS closes each via layer by 0.105 um to join via arrays,
 so it would take such a pair for one contact and report a short. The
 repair on the detailed routes routes one net of each such pair again, and
-repeats its antenna repair, up to four rounds, until the check is clean.
+repeats its antenna repair, up to eight rounds, until the check is clean.
 
 9.3 Timing budgets
 ------------------
@@ -772,11 +772,12 @@ later than it launches from the detector; every path into the matcher from
 other units keeps hold at fast, and every path out of it keeps over 2.9 ns
 of setup at slow. A load-enable gate whose registers lie more than 800 um
 apart (x plus y) is copied at each group of them, so that no leaf net runs
-round a macro pair. In shift, the APB domain's clk_scan leg stands three
-chain cells (about 0.17 ns at fast) before the level. The APB ports are
-timed against clk_scan, and with two cells their inputs kept as little as
-0.010 ns of hold slack at fast without hold cells while the outputs kept
-0.166 ns, so the third cell moves that window towards the inputs.
+round a macro pair. In shift, the APB domain's clk_scan leg stands four
+chain cells before the level. The APB ports are timed against clk_scan,
+and each cell taken off the leg moves their hold window about 0.04 ns
+towards the inputs at fast. With three cells the worst input kept 0.053 ns
+of hold slack without its hold cell and the worst output 0.131 ns, so the
+fourth puts both near 0.09 ns, above the hold repair's margin of 0.08 ns.
 
 10. Power
 =========

@@ -231,15 +231,16 @@ release 1.1's figures to runs/signoff.csv.
 =======================
 
 Two trials on copies of release 1.1's databases looked for the cause of
-the detours. They change nothing in the flow.
+the detours. They change nothing in the flow. Trial G's reading was later
+found wrong (below).
 
 =====  ===========================================  =================================================
 Trial  Change                                       Result
 =====  ===========================================  =================================================
 G      the 36 nets that grew by over 500 um in the  the same routes to within 2%: 83,125 um before,
        repair stage routed again on the final       83,237 um after (27,929 um on the detailed-route
-       repair-stage database, once with the flow's  database); the same with the layer adjustments at
-       layer adjustments and once with them at 0    0 in that session
+       repair-stage database, once with the flow's  database); the nets were not in fact routed
+       layer adjustments and once with them at 0    globally again (see below)
 G2     the repair stage with the cells and nets of  stopped with RSZ-3009
        every net over 400 um (2,725 nets, 10,804    (insert_buffer on u_dl0's dout[60] register, all
        cells) kept out of the repair                of whose loads were kept) in the func hold
@@ -250,6 +251,22 @@ net24227, for one, leaves place24227 at 964.8, 366.7 um westwards to x =
 284 um, runs north to y = 1,098 um and east beyond x = 2,200 um above
 the macros, and comes back south to its loads at 1,790 to 1,800 um and 457 to
 518 um, where the direct path crosses the lower band.
+
+Trial G did not route the 36 nets globally at all. Their wires were
+destroyed after the incremental global route had started, so the router
+never saw their pins change and left their detoured guides in place
+(GRT-0241, "does not have global route", for each of the 36 in the
+variant with the adjustments at 0), and the detailed router followed
+those guides again. Its "same routes" show nothing about the global
+router's choice.
+
+The cause was found in the global router's source and confirmed by trial
+H (runs/release-1.2.rst). When the incremental global route starts on a
+database with detailed routes, every wire that stands counts as a blockage
+in its grid. The router frees a net's tracks only when it destroys that
+net's wire itself, for a net whose pins changed. The repair stage
+destroyed the wires of about 6,000 nets between the start and the end of
+that route, so all of them stayed blockages for every net that it routed.
 
 8. Not done
 ===========
