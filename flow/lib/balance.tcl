@@ -79,18 +79,6 @@ proc branch_heads {root} {
     return $heads
 }
 
-# the branch gate or domain mux above a sink, through the tree's buffers
-proc branch_gate {term} {
-    while 1 {
-        set driver [[$term getNet] getFirstOutput]
-        set inst [$driver getInst]
-        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-            return $inst
-        }
-        set term [$inst findITerm A]
-    }
-}
-
 # the mean arrival of a head's registers, or of its macros if it has none
 proc head_arrival {term macro_offset} {
     set kind [clock_sink_pin $term]
@@ -218,6 +206,70 @@ proc buffer_load_enable_gates {branch_patterns cell distance} {
     }
 }
 
+# Macros that stand closer than the gap form one block, since a clock wire
+# can't pass between them. Each block is a box in DBU.
+proc macro_blocks {gap} {
+    set margin [ord::microns_to_dbu $gap]
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set blocks {}
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            set rest {}
+            foreach block $blocks {
+                lassign $block bx1 by1 bx2 by2
+                if {$x1 <= $bx2 + $margin && $bx1 <= $x2 + $margin && $y1 <= $by2 + $margin && $by1 <= $y2 + $margin} {
+                    set x1 [expr {min($x1, $bx1)}]
+                    set y1 [expr {min($y1, $by1)}]
+                    set x2 [expr {max($x2, $bx2)}]
+                    set y2 [expr {max($y2, $by2)}]
+                    set merged 1
+                } else {
+                    lappend rest $block
+                }
+            }
+            set blocks [lappend rest [list $x1 $y1 $x2 $y2]]
+        }
+        set boxes $blocks
+    }
+    return $boxes
+}
+
+# The first block with loads on two opposite sides, as the axis (1 for x,
+# 2 for y, the list index of a load's coordinate) and the coordinate of
+# the block's middle, or an empty list. Loads are {term x y}.
+proc straddled_block {loads blocks} {
+    foreach block $blocks {
+        lassign $block x1 y1 x2 y2
+        set sides {}
+        foreach load $loads {
+            lassign $load - x y
+            if {$x > $x1 && $x < $x2} {
+                if {$y < $y1} { dict set sides south 1 }
+                if {$y > $y2} { dict set sides north 1 }
+            }
+            if {$y > $y1 && $y < $y2} {
+                if {$x < $x1} { dict set sides west 1 }
+                if {$x > $x2} { dict set sides east 1 }
+            }
+        }
+        if {[dict exists $sides south] && [dict exists $sides north]} {
+            return [list 2 [expr {($y1 + $y2) / 2}]]
+        }
+        if {[dict exists $sides west] && [dict exists $sides east]} {
+            return [list 1 [expr {($x1 + $x2) / 2}]]
+        }
+    }
+    return {}
+}
+
 # The placer can leave a load-enable gate's registers in groups on both
 # sides of a macro pair. The tree builder then roots their tree between the
 # groups, on the macros, legalization puts the root on one side and the
@@ -228,10 +280,18 @@ proc buffer_load_enable_gates {branch_patterns cell distance} {
 # lie farthest apart until each group spans no more than the given
 # distance (x plus y), and every group but the one nearest the gate gets a
 # copy of the gate at its centre, on the same clock, enable and scan enable.
-proc split_spread_gates {branch_patterns distance report} {
+#
+# A group within the distance can still lie on both sides of a macro pair.
+# In release 1.1 one copy of a u_host_access bank spanned 731 um with seven
+# registers south of the u_coef and u_hist1 pair and one north of it, its
+# tree crossed the pair twice, and its registers came 0.30 to 0.47 ns later
+# on the extracted routes than the clock stage's estimate. Such a group is
+# split at the middle of the pair as well.
+proc split_spread_gates {branch_patterns distance gap report} {
     set block   [ord::get_db_block]
     set channel [open $report w]
     set limit   [ord::microns_to_dbu $distance]
+    set blocks  [macro_blocks $gap]
     set copies  0
     foreach gate [$block getInsts] {
         if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
@@ -260,7 +320,22 @@ proc split_spread_gates {branch_patterns distance report} {
             set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
             set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
             if {$width + $height <= $limit} {
-                lappend done $group
+                set straddle [straddled_block $group $blocks]
+                if {![llength $straddle]} {
+                    lappend done $group
+                    continue
+                }
+                lassign $straddle axis middle
+                set near {}
+                set far  {}
+                foreach load $group {
+                    if {[lindex $load $axis] < $middle} {
+                        lappend near $load
+                    } else {
+                        lappend far $load
+                    }
+                }
+                lappend groups $near $far
                 continue
             }
             set axis [expr {$width >= $height ? 1 : 2}]
@@ -318,9 +393,9 @@ proc split_spread_gates {branch_patterns distance report} {
             incr copies
         }
     }
-    puts $channel "$copies gate copies for groups over $distance um"
+    puts $channel "$copies gate copies for groups over $distance um or across a macro"
     close $channel
-    utl::info FLW 13 "$copies load-enable gate copies for registers over $distance um apart"
+    utl::info FLW 13 "$copies load-enable gate copies for registers over $distance um apart or across a macro"
     global_connect
     detailed_placement
 }
@@ -344,6 +419,177 @@ proc delay_branches {clock branches cell report} {
         puts $channel [format "%-24s %d delay cells, registers from %.3f to %.3f ns" $name $count $before $after]
     }
     close $channel
+}
+
+# The tree builder clusters macros apart, so their clock pins arrive early.
+# Once every other delay stands, each macro clock pin is aimed at its
+# domain's register mean less the planned offset, the mean that the
+# clock-tree check takes. A chain of delay buffers stops short of the
+# target, and the size of the pin's own last cell, or one more cell, makes
+# the last step. A chain alone steps about 0.16 ns at a macro pin, and in
+# release 1.1 it left u_dl0 0.076 ns short.
+proc aim_macro_clocks {roots offset delay_cell step report} {
+    set channel [open $report w]
+    estimate_parasitics -placement
+    foreach {root clock} $roots {
+        set sinks  [sinks_below $root]
+        set macros [lmap sink $sinks {
+            lassign $sink kind pin
+            if {$kind ne "macro"} continue
+            set pin
+        }]
+        if {![llength $macros]} continue
+        set mean   [mean_arrival $sinks register]
+        set target [expr {$mean - $offset}]
+        puts $channel [format "%-8s registers at %.3f ns, macro pins aimed at %.3f ns" $clock $mean $target]
+
+        # The second pass steps by the first pass's measured cells. On the
+        # calibrated estimate u_trace's chain took 0.13 ns a cell where
+        # 0.16 ns was assumed, and a single pass left it 0.25 ns short.
+        set cell_step [expr {1.25 * $step}]
+        for {set pass 0} {$pass < 2} {incr pass} {
+            set before {}
+            foreach pin $macros {
+                set arrival [get_property [get_pins $pin] arrival_max_rise]
+                set count [expr {int(floor(($target - $arrival) / $cell_step))}]
+                puts $channel [format "  %-36s pass %d, %.3f ns, %2d buffers" $pin $pass $arrival [expr {max(0, $count)}]]
+                insert_chain $clock [list [get_pins $pin]] $count $delay_cell
+                if {$count > 0} {
+                    dict set before $pin [list $arrival $count]
+                }
+            }
+            estimate_parasitics -placement
+            if {![dict size $before]} break
+            set steps [lmap {pin item} $before {
+                lassign $item arrival count
+                expr {([get_property [get_pins $pin] arrival_max_rise] - $arrival) / $count}
+            }]
+            set cell_step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+        }
+
+        trim_macro_clocks $clock $macros $target
+        foreach pin $macros {
+            set arrival [get_property [get_pins $pin] arrival_max_rise]
+            puts $channel [format "  %-36s %.3f ns, %+.3f ns from the target" $pin $arrival [expr {$arrival - $target}]]
+        }
+        flush $channel
+    }
+    close $channel
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# The pins are trimmed together, one size at a time, since every resized
+# cell calls for a new estimate of the whole design. Each pin's own driver
+# is tried in each size, then one more delay cell in each size, and the
+# closest arrival is kept. Only a buffer that drives the pin alone is
+# resized.
+proc trim_macro_clocks {clock pins target} {
+    set sizes     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set tolerance 0.02
+
+    set drivers {}
+    set errors  {}
+    foreach pin $pins {
+        set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+        set master [[[$driver getInst] getMaster] getName]
+        dict set errors $pin [expr {abs([get_property [get_pins $pin] arrival_max_rise] - $target)}]
+        if {[llength [[$driver getNet] getITerms]] == 2 && $master in $sizes} {
+            dict set drivers $pin [list [[$driver getInst] getName] $master]
+        }
+    }
+    foreach size $sizes {
+        dict for {pin driver} $drivers {
+            with_fresh_parasitics replace_cell [lindex $driver 0] $size
+        }
+        estimate_parasitics -placement
+        dict for {pin driver} $drivers {
+            set error [expr {abs([get_property [get_pins $pin] arrival_max_rise] - $target)}]
+            if {$error < [dict get $errors $pin]} {
+                dict set errors $pin $error
+                dict set drivers $pin [list [lindex $driver 0] $size]
+            }
+        }
+    }
+    dict for {pin driver} $drivers {
+        with_fresh_parasitics replace_cell {*}$driver
+    }
+    estimate_parasitics -placement
+
+    set extras {}
+    foreach pin $pins {
+        if {[dict get $errors $pin] <= $tolerance || [get_property [get_pins $pin] arrival_max_rise] > $target} continue
+        with_fresh_parasitics insert_buffer -buffer_cell [lindex $sizes 1] -load_pins [get_pins $pin] \
+            -location [lmap value [pin_location [sta::sta_to_db_pin [get_pins $pin]]] {ord::dbu_to_microns $value}] \
+            -buffer_name delaybuf_${clock}_[incr ::balance_buffer_count]
+        set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+        dict set extras $pin [list [[$driver getInst] getName] ""]
+    }
+    if {![dict size $extras]} return
+    foreach size $sizes {
+        dict for {pin extra} $extras {
+            with_fresh_parasitics replace_cell [lindex $extra 0] $size
+        }
+        estimate_parasitics -placement
+        dict for {pin extra} $extras {
+            set error [expr {abs([get_property [get_pins $pin] arrival_max_rise] - $target)}]
+            if {$error < [dict get $errors $pin]} {
+                dict set errors $pin $error
+                dict set extras $pin [list [lindex $extra 0] $size]
+            }
+        }
+    }
+    set unused {}
+    dict for {pin extra} $extras {
+        lassign $extra name size
+        if {$size eq ""} {
+            lappend unused $name
+        } else {
+            with_fresh_parasitics replace_cell $name $size
+        }
+    }
+    estimate_parasitics -placement
+    if {[llength $unused]} {
+        with_fresh_parasitics remove_buffers {*}$unused
+        estimate_parasitics -placement
+    }
+}
+
+# The domain root stands at its port, and a trunk that crosses the die to
+# the hub reaches it with a slow edge (0.48 ns on clk_core in release 1.1,
+# 1.65 mm from the root), which every branch gate then takes as well. Such
+# a trunk gets a repeater halfway to its loads.
+proc repeat_long_trunks {roots cell distance} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $distance]
+    foreach {name clock} $roots {
+        set mux  [$block findInst [string map {/ \\/} $name]]
+        set root [[lindex [lmap term [[[$mux findITerm X] getNet] getITerms] {
+            if {![$term isInputSignal]} continue
+            set term
+        }] 0] getInst]
+        set trunk [[$root findITerm X] getNet]
+        lassign [pin_location [$root findITerm X]] root_x root_y
+        set loads [lmap term [$trunk getITerms] {
+            if {![$term isInputSignal]} continue
+            concat $term [pin_location $term]
+        }]
+        set reach 0
+        foreach load $loads {
+            lassign $load - x y
+            set reach [expr {max($reach, abs($x - $root_x) + abs($y - $root_y))}]
+        }
+        if {$reach <= $limit} continue
+        lassign [load_centre $loads] x y
+        set x [expr {([ord::dbu_to_microns $root_x] + $x) / 2}]
+        set y [expr {([ord::dbu_to_microns $root_y] + $y) / 2}]
+        insert_buffer -buffer_cell $cell -net [get_nets [$trunk getName]] -location [list $x $y] \
+            -buffer_name clkbuf_repeat_$clock
+        utl::info FLW 15 [format "%s trunk reaches %.0f um, repeater at (%.0f, %.0f)" \
+            $clock [ord::dbu_to_microns $reach] $x $y]
+    }
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 # the tree builder's chains
@@ -477,27 +723,6 @@ proc balance_clock_tree {roots macro_offset delay_cell share_distance window rep
             if {[string match "* 0 delay buffers, 0 drivers resized" $changes]} break
             estimate_parasitics -placement
         }
-
-        # The tree builder clusters macros apart, so their leaves arrive
-        # early. Each macro clock pin gets a chain of its own up to the
-        # planned offset before the registers of its own branch. A buffer
-        # there steps about a quarter more than on the trunk, for the pin's
-        # load.
-        set means {}
-        foreach sink [sinks_below $root] {
-            lassign $sink kind pin
-            if {$kind ne "macro"} continue
-            set gate [branch_gate [sta::sta_to_db_pin [get_pins $pin]]]
-            if {![dict exists $means $gate]} {
-                dict set means $gate [mean_arrival [sinks_below $gate] register]
-            }
-            set target [expr {[dict get $means $gate] - $macro_offset}]
-            set arrival [get_property [get_pins $pin] arrival_max_rise]
-            set count [expr {int(round(($target - $arrival) / (1.25 * $step)))}]
-            puts $channel [format "  %-44s macro    %.3f ns, target %.3f ns, %2d buffers" $pin $arrival $target [expr {max(0, $count)}]]
-            insert_chain $clock [list [get_pins $pin]] $count $delay_cell
-        }
-        estimate_parasitics -placement
     }
     close $channel
     detailed_placement
@@ -549,16 +774,43 @@ proc balance_register_nets {root clock window step delay_cell parent} {
         $mean [dict size $groups] $delayed $resized]
 }
 
+# centre of {term x y} loads, in microns
+proc load_centre {loads} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    return [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+        [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+}
+
+# a buffer at the centre of some loads of one clock net, driving them alone
+proc insert_load_buffer {name loads cell} {
+    set pins [lmap load $loads {
+        set term [lindex $load 0]
+        get_pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [load_centre $loads] \
+        -buffer_name $name -net_name ${name}_net
+    [[lindex $loads 0 0] getNet] setSigType CLOCK
+}
+
 # Where a branch has few registers spread over the die, the tree builder
 # leaves leaf nets that run up to a millimetre to single registers, with a
 # slow edge at the far end. Each group of registers that lies far from its
 # leaf driver gets a buffer of its own at the group's centre.
-proc split_far_clock_loads {cell distance diameter report} {
+#
+# A leaf whose registers lie on both sides of a macro is routed round it,
+# and the placement estimate misses that detour. In release 1.1 the worst
+# such leaf of the decoder carried 0.351 pF extracted against 0.092 pF
+# estimated. The registers across the macro from the driver get a buffer
+# of their own, so that only one wire goes round.
+proc split_far_clock_loads {cell distance diameter gap report} {
     set block [ord::get_db_block]
     set channel [open $report w]
     set limit [ord::microns_to_dbu $distance]
     set reach [ord::microns_to_dbu $diameter]
+    set blocks [macro_blocks $gap]
     set inserted 0
+    set crossed 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver ""
@@ -570,11 +822,42 @@ proc split_far_clock_loads {cell distance diameter report} {
         }
         if {$driver eq ""} continue
         lassign [[$driver getInst] getLocation] driver_x driver_y
+        set sinks {}
         foreach term [$net getITerms] {
             if {![$term isInputSignal] || [clock_sink_pin $term] eq ""} continue
             lassign [pin_location $term] x y
+            lappend sinks [list $term $x $y]
+        }
+
+        # registers across a macro from their driver
+        set across {}
+        set straddle [straddled_block $sinks $blocks]
+        if {[llength $straddle]} {
+            lassign $straddle axis middle
+            set driver_side [expr {[lindex [list - $driver_x $driver_y] $axis] < $middle}]
+            set near {}
+            foreach sink $sinks {
+                if {([lindex $sink $axis] < $middle) == $driver_side} {
+                    lappend near $sink
+                } else {
+                    lappend across $sink
+                }
+            }
+            set sinks $near
+        }
+        while {[llength $across]} {
+            set group [lrange $across 0 7]
+            set across [lrange $across 8 end]
+            set name clkside_[incr crossed]
+            insert_load_buffer $name $group $cell
+            puts $channel [format "%-12s %-40s %d registers across a macro, at (%.1f, %.1f)" \
+                $name [$net getName] [llength $group] {*}[load_centre $group]]
+        }
+
+        foreach sink $sinks {
+            lassign $sink term x y
             if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-                lappend far [list $term $x $y]
+                lappend far $sink
             }
         }
 
@@ -592,28 +875,16 @@ proc split_far_clock_loads {cell distance diameter report} {
                 }
             }
             set far $rest
-            set sum_x 0
-            set sum_y 0
-            set pins {}
-            foreach load $group {
-                lassign $load term x y
-                incr sum_x $x
-                incr sum_y $y
-                lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
-            }
-            set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
-            set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
             set name clksplit_[incr inserted]
-            insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-                -buffer_name $name -net_name ${name}_net
-            [[lindex $group 0 0] getNet] setSigType CLOCK
+            insert_load_buffer $name $group $cell
             puts $channel [format "%-12s %-40s %d registers at (%.1f, %.1f)" \
-                $name [$net getName] [llength $group] $x $y]
+                $name [$net getName] [llength $group] {*}[load_centre $group]]
         }
     }
     puts $channel "$inserted buffers for registers over $distance um from their leaf driver"
+    puts $channel "$crossed buffers for registers across a macro from their leaf driver"
     close $channel
-    utl::info FLW 2 "$inserted clock buffers for far registers"
+    utl::info FLW 2 "$inserted clock buffers for far registers, $crossed for registers across a macro"
     detailed_placement
     estimate_parasitics -placement
 }

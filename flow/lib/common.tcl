@@ -52,6 +52,18 @@ proc read_constraints {mode} {
         }
     }
 
+    # the placement estimate of clock wires, scaled from the slow corner
+    if {[info exists ::estimate_clock_rc]} {
+        lassign $::estimate_clock_rc ohms femtofarads
+        set slow_factor [dict get $::rc_corner_factors slow]
+        foreach corner $::flow_corners {
+            set factor [expr {[dict exists $::rc_corner_factors $corner] ? [dict get $::rc_corner_factors $corner] : 1.0}]
+            set scale  [expr {$factor / $slow_factor}]
+            set_wire_rc -corner $corner -clock -resistance [expr {$ohms * $scale * 1e-3}] \
+                -capacitance [expr {$femtofarads * $scale * 1e-3}]
+        }
+    }
+
     # the routing stages' own estimate, capacitance scaled from the slow corner
     if {[info exists ::estimate_layer_rc]} {
         set slow_factor [dict get $::rc_corner_factors slow]

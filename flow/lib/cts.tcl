@@ -34,7 +34,7 @@ if {$step eq "tree"} {
     set_dont_use [get_lib_cells $dont_use_cells]
 
     join_lockups $always_on_group
-    split_spread_gates $clock_branch_gates $clock_gate_spread $report_dir/5_cts.gate_split.rpt
+    split_spread_gates $clock_branch_gates $clock_gate_spread $clock_macro_gap $report_dir/5_cts.gate_split.rpt
 
     # The tree follows clk_core, clk_adc and pclk through their muxes, with
     # test_mode at 0, and is the same tree that clk_scan uses in shift. Its
@@ -64,8 +64,9 @@ if {$step eq "tree"} {
     if {[llength $always_on_roots]} {
         drive_from_hub $always_on_roots clkbuf_gates_core_clk
     }
+    repeat_long_trunks $clock_roots $clock_root_buffer $clock_trunk_reach
     remove_single_load_buffers $clock_branch_gates $clock_cluster_diameter $report_dir/5_cts.single_loads.rpt
-    split_far_clock_loads $clock_split_buffer $clock_split_distance $clock_cluster_diameter \
+    split_far_clock_loads $clock_split_buffer $clock_split_distance $clock_cluster_diameter $clock_macro_gap \
         $report_dir/5_cts.split.rpt
     split_wide_clock_nets $clock_cluster_size $clock_split_buffer $report_dir/5_cts.wide.rpt
 
@@ -80,6 +81,9 @@ if {$step eq "tree"} {
     delay_branches clk_core $clock_branch_delays $clock_delay_cell $report_dir/5_cts.branch_delays.rpt
     balance_scan_legs [dict keys $clock_roots] $scan_clock_port $clock_delay_cell $clock_delay_step \
         $scan_leg_trim $report_dir/5_cts.scan_legs.rpt
+
+    # macro pins last, against the registers as they now arrive
+    aim_macro_clocks $roots $macro_clock_offset $clock_delay_cell $clock_delay_step $report_dir/5_cts.macros.rpt
 
     set wide [wide_clock_nets $clock_cluster_size]
     if {[llength $wide]} {

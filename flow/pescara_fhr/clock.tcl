@@ -10,8 +10,8 @@ set clock_targets {
     pclk       2.7           0.5
 }
 
-# The macro clock pins are taken this much earlier than the flops that
-# drive them, which widens the SRAM read margin.
+# The macro clock pins are taken this much earlier than the mean of their
+# domain's registers, which widens the SRAM read margin.
 set macro_clock_offset 0.3
 
 # The kit's fanout limit of 8 binds the tree too, so leaves are clustered by
@@ -44,6 +44,13 @@ set clock_delay_step 0.13
 set clock_split_buffer   sg13g2_buf_8
 set clock_split_distance 200
 
+# Macros closer than this (um) count as one block for clock wires. The
+# middle pairs stand 9 um apart, the channels between macros 40 um.
+set clock_macro_gap      20
+
+# a domain trunk reaching further than this (um) gets a repeater halfway
+set clock_trunk_reach    1000
+
 # clk_scan enters each domain root at the mux's A1 input
 set scan_clock_port clk_scan
 set clock_branch_gates {u_chan_gate/* u_capture_gate/* u_matcher_gate/* u_decoder_gate/*}
@@ -74,15 +81,20 @@ set scan_leg_trim {u_apb_clk_mux/u_mux 4}
 # repair stages time the new arrivals in both modes. On route-12's scan
 # database the matcher's registers moved from 3.010 to 3.269 ns on the
 # clock stage's estimate, and setup at the end of the clock stage from
-# -0.374 to -0.142 ns (TNS -83.4 to -8.7 ns).
+# -0.374 to -0.142 ns (TNS -83.4 to -8.7 ns). On the tree balanced on the
+# calibrated clock estimate the two cells still pay: with them removed from
+# its global-route database, the worst path into the matcher went from
+# -0.221 to -0.451 ns and its failing endpoints from 8 to 302 (placement
+# estimate, no repair after the removal).
 set clock_branch_delays {u_matcher_gate/u_gate 2}
 
 # a load-enable gate whose output reaches further gets a buffer beside it (um)
 set clock_gate_reach       50
 
-# A load-enable gate whose registers span more than this (x plus y, um) gets
-# a copy for each group of them. In route-9 the two banks that came latest
-# spanned 1,068 and 1,688 um across the u_coef and u_hist1 pair.
+# A load-enable gate whose registers span more than this (x plus y, um), or
+# lie on both sides of a macro, gets a copy for each group of them. In
+# route-9 the two banks that came latest spanned 1,068 and 1,688 um across
+# the u_coef and u_hist1 pair.
 set clock_gate_spread      800
 
 # register nets further than this from their domain's mean arrival get

@@ -121,6 +121,15 @@ set rc_corner_factors {
 # and SRAM output nets as the routes make them.
 # ohm/um  fF/um
 set estimate_wire_rc {0.44 0.24}
+
+# Clock wires, per micron at the slow corner. Release 1.1's final database,
+# timed on this estimate, put its clock sinks within -0.064 to +0.042 ns
+# (5th to 95th percentile) of its own slow extraction. The platform's clock
+# values (2.49 ohm/um, 0.145 fF/um) made the long trunk nets 0.2 ns slow and
+# the short leaves fast, so branches balanced on them spread by 0.2 ns once
+# routed. Resistance and capacitance are both scaled to the other corners.
+# ohm/um  fF/um
+set estimate_clock_rc {0.70 0.24}
 set signal_layers     {Metal2 Metal5}
 set clock_layers      {Metal2 Metal5}
 set top_signal_layer  Metal5
