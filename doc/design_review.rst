@@ -27,7 +27,7 @@ D1 to D4 were found in the records of runs route-9 to route-12, by reading
 their paths, congestion maps and clock arrivals; each fix was tried on
 route-12's databases before release 1.0 (runs/release-1.0.rst). D5 and D6
 were found in release 1.0's sign-off and tried on its databases, and D7 in
-release 1.1's (runs/release-1.1.rst).
+release 1.1's (runs/release-1.1.rst, runs/release-1.2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -282,10 +282,14 @@ release 1.1's (runs/release-1.1.rst).
        spread across a macro pair, and their leaf nets ran round it; they
        set clk_core's insertion (route-12: 3.589 ns at slow).
      - moderate
-     - A gate whose registers lie over 800 um apart is copied at each group
-       of them (9.4).
+     - A gate whose registers lie over 800 um apart, or on both sides of a
+       macro, is copied at each group of them, the tree is balanced on a
+       clock wire estimate fitted to the extraction, and the macro pins are
+       aimed last (9.4).
      - run release-1.0 (check-clock-tree): insertion 3.589 to 3.476 ns at
-       slow, skew 1.398 ns; run release-1.1: 3.428 and 1.250 ns; open
+       slow, skew 1.398 ns; run release-1.1: 3.428 and 1.250 ns; run
+       release-1.2: 3.190 and 1.182 ns; trial K (a7a42e9, global route,
+       estimate): 2.857 and 0.561 ns; open
    * - D3
      - pclk's hold cells stood on the APB ports, repaired in shift against
        clk_scan through the APB scan leg, and took 17.46% of the domain's
@@ -293,10 +297,12 @@ release 1.1's (runs/release-1.1.rst).
      - moderate
      - The APB scan leg stands two chain cells shorter, and the repair
        stage removes hold cells that the extraction does not need (9.4).
-       Release 1.1 takes it one cell shorter again.
+       Releases 1.1 and 1.2 take it one cell shorter each.
      - run release-1.0 (check-hold-area): pclk 13.40%; run release-1.1:
        12.62%, the APB inputs' hold slack at fast 0.04 ns better without
-       their cells, all 54 still below the repair's margin; open
+       their cells, all 54 still below the repair's margin; run
+       release-1.2: 14.40%, the APB registers 0.12 ns later at fast on the
+       extracted routes, cause not found; open
    * - D4
      - The detector's report registers were clocked 0.31 ns after the
        matcher entries that capture the one-cycle detection path, which
@@ -305,16 +311,18 @@ release 1.1's (runs/release-1.1.rst).
      - The matcher's branch stands two delay cells after the level (9.4).
      - run release-1.0 (slack): launch to capture 0.075 ns, setup -0.523
        ns on 463 endpoints; run release-1.1: -1.175 ns, the worst on
-       detoured nets (D7); open
+       detoured nets (D7); run release-1.2: -0.420 ns on 672 endpoints,
+       all but one on this path; open
    * - D5
      - The repair stage put antenna diodes on the detailed routes once,
        and routing their nets again broke the rule on others: 21 nets
        were left in release 1.0.
      - moderate
-     - Antenna repair goes round, up to four times, until the check is
+     - Antenna repair goes round, up to eight times, until the check is
        clean (9.2).
      - trial E on release 1.0's database: 21, 1, 0 nets; run release-1.1
-       (antenna): 217, 43, 3, 2 nets over four rounds, 2 left; open
+       (antenna): 217, 43, 3, 2 nets over four rounds, 2 left; run
+       release-1.2 (antenna): 218, 30, 5, 0 nets, sign-off clean; closed
    * - D6
      - Release 1.0's one LVS short joined two nets whose Via1 cuts faced
        each other at the minimum spacing of 0.22 um on adjacent pins of a
@@ -328,11 +336,15 @@ release 1.1's (runs/release-1.1.rst).
      - trial F on release 1.0's database (lvs, 0 shorts); run release-1.1
        (lvs): no short, no open; closed
    * - D7
-     - The repair stage routes every net on a resized or moved cell again
-       in full, and in release 1.1 21 nets grew by over 1,000 um there
-       (net24227 from 996 to 4,558 um). They carry the worst setup paths
-       and every slew and capacitance miss, and nothing in the stage times
-       the new routes.
+     - In release 1.1 21 nets grew by over 1,000 um in the repair stage
+       (net24227 from 996 to 4,558 um), and they carried the worst setup
+       paths and every slew and capacitance miss. The stage destroyed the
+       wires of about 6,000 nets after its incremental global route had
+       started, and the router kept every one of them as a blockage.
      - serious
-     - None yet.
-     - run release-1.1 (slack, electrical); open
+     - The changed cells' nets keep their wires until the global router
+       destroys them and frees their tracks, and the other nets lose
+       theirs before the route starts.
+     - trial H on release 1.1's detailed routes: no net grown by over
+       500 um (64 before); run release-1.2 (electrical): pass, setup
+       -0.420 ns (slack); closed

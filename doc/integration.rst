@@ -352,9 +352,9 @@ LEF                    supply pins compared with the TopMetal1 shapes of the
                        final database, signal pins with the final stage's
                        abstract; not read into a chip floorplan
 GDS                    the sign-off's drc and routing checks, which pass,
-                       and its lvs check, which finds no short or open;
-                       its antenna check is open (record of release 1.1,
-                       section 4)
+                       and its lvs and antenna checks, which find no short,
+                       open or antenna violation (record of release 1.2,
+                       section 5)
 Netlists               the sign-off's gate-level simulation on the final
                        stage's netlist, which also holds the antenna diodes;
                        pescara_fhr.physical.v not read by an LVS run
@@ -364,8 +364,8 @@ SPEF                   read by the view check and the clock-tree check
 11. Figures of the current database
 ===================================
 
-Every figure in this section is from the final database of release 1.1
-(e998f27, a clean checkout built in one run of `make signoff`), the latest
+Every figure in this section is from the final database of release 1.2
+(8cbd71b, a clean checkout built in one run of `make signoff`), the latest
 run with a final database, views and a whole sign-off. The tables are
 written by scripts/integration_figures.py from that run's build, the sign-off's
 report and the output of the clock-tree check and the view check. The
@@ -383,10 +383,10 @@ has no target in shift and is reported only.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_adc   func   1.425 / 0.084  0.891 / 0.056  0.586 / 0.037
-clk_core  func   3.428 / 1.250  2.293 / 0.855  1.582 / 0.601
-pclk      func   1.380 / 0.112  0.875 / 0.060  0.579 / 0.038
-clk_scan  shift  4.719 / 1.250  3.096 / 0.855  2.106 / 0.601
+clk_adc   func   1.418 / 0.084  0.887 / 0.058  0.583 / 0.038
+clk_core  func   3.190 / 1.182  2.108 / 0.808  1.449 / 0.572
+pclk      func   1.383 / 0.111  0.876 / 0.057  0.579 / 0.034
+clk_scan  shift  4.733 / 1.197  3.106 / 0.808  2.122 / 0.572
 ========  =====  =============  =============  =============
 
 The Liberty views give each clock's latest and earliest register clock
@@ -396,10 +396,10 @@ rising edge of each, latest over earliest, in ns.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_core  func   3.396 / 2.104  2.273 / 1.386  1.570 / 0.943
-clk_adc   func   1.397 / 1.271  0.874 / 0.793  0.576 / 0.521
-pclk      func   1.345 / 1.247  0.854 / 0.784  0.567 / 0.516
-clk_scan  shift  4.592 / 3.293  3.022 / 2.129  2.065 / 1.432
+clk_core  func   3.158 / 1.934  2.089 / 1.248  1.437 / 0.840
+clk_adc   func   1.390 / 1.271  0.870 / 0.786  0.573 / 0.517
+pclk      func   1.348 / 1.251  0.854 / 0.787  0.566 / 0.519
+clk_scan  shift  4.605 / 3.354  3.033 / 2.182  2.081 / 1.474
 ========  =====  =============  =============  =============
 
 The interface constraints move the budgets by the reference register's
@@ -409,9 +409,9 @@ are listed below, late over early, in ns.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_core  func   3.407 / 3.043  1.804 / 1.598  1.249 / 1.092
-pclk      func   1.390 / 1.213  0.889 / 0.771  0.588 / 0.508
-clk_scan  shift  3.876 / 3.455  2.699 / 2.395  1.824 / 1.611
+clk_core  func   3.177 / 2.834  1.694 / 1.486  1.133 / 0.989
+pclk      func   1.393 / 1.215  0.892 / 0.774  0.591 / 0.511
+clk_scan  shift  4.002 / 3.563  2.790 / 2.473  1.895 / 1.672
 ========  =====  =============  =============  =============
 
 11.2 Static IR drop
@@ -419,14 +419,14 @@ clk_scan  shift  3.876 / 3.455  2.699 / 2.395  1.824 / 1.611
 
 The sign-off's ir check ran on the final database with every TopMetal1
 stripe held at the supply and the power of the workload run at the typical
-corner (4.644 mW). Its figures are listed below against the block's share
+corner (4.616 mW). Its figures are listed below against the block's share
 of section 3.3.
 
 ====  ================  =====
 Rail  Drop              Share
 ====  ================  =====
-VDD   0.094% (1.13 mV)  0.5%
-VSS   0.380% (4.55 mV)  0.5%
+VDD   0.095% (1.14 mV)  0.5%
+VSS   0.255% (3.06 mV)  0.5%
 ====  ================  =====
 
 11.3 Scan chains
@@ -459,16 +459,16 @@ block the view gives the earliest clock-to-output.
 =====  ======  =======  ===============  ====================
 Mode   Corner  Figures  Difference (ps)  Earliest output (ps)
 =====  ======  =======  ===============  ====================
-func   slow    246      21.7             69.6 (m_axis_tlast)
-func   typ     246      13.0             51.8 (m_axis_tvalid)
-func   fast    246      7.8              41.7 (m_axis_tlast)
-shift  slow    262      21.7             101.9 (scan_out[5])
-shift  typ     262      13.0             76.6 (scan_out[5])
-shift  fast    262      7.8              58.9 (scan_out[7])
+func   slow    246      19.3             68.5 (m_axis_tlast)
+func   typ     246      11.4             49.3 (m_axis_tvalid)
+func   fast    246      7.1              39.4 (m_axis_tlast)
+shift  slow    262      19.3             106.0 (scan_out[5])
+shift  typ     262      11.5             81.0 (scan_out[5])
+shift  fast    262      7.0              61.7 (scan_out[5])
 =====  ======  =======  ===============  ====================
 
 The earliest clock-to-output of the views is later than the block's by up
-to 101.9 ps on scan_out in shift and 69.6 ps on m_axis_tlast in func,
+to 106.0 ps on scan_out in shift and 68.5 ps on m_axis_tlast in func,
 which the check reports without judging. A chip-level hold check on those
 outputs with the views is optimistic by that much.
 
@@ -478,7 +478,7 @@ listed below, in ns, for the path from the chip's reset source to the pin.
 ==========  =====  =======  =====
 Reset       Slow   Typical  Fast
 ==========  =====  =======  =====
-presetn     7.016  7.533    7.812
-rst_adc_n   6.589  7.255    7.625
-rst_core_n  6.612  7.254    7.609
+presetn     7.023  7.536    7.814
+rst_adc_n   6.585  7.253    7.624
+rst_core_n  6.669  7.299    7.650
 ==========  =====  =======  =====

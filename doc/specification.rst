@@ -772,16 +772,18 @@ later than it launches from the detector; every path into the matcher from
 other units keeps hold at fast, and every path out of it keeps over 2.9 ns
 of setup at slow. A load-enable gate whose registers lie more than 800 um
 apart (x plus y), or on both sides of a macro, is copied at each group of
-them, so that no leaf net runs round a macro pair. The macro clock pins
-are aimed last, at the mean of their domain's registers less 0.3 ns, once
-every other delay stands. The tree is balanced on a clock wire estimate of
-0.70 ohm/um and 0.24 fF/um at slow, which put release 1.1's clock sinks
-within 0.07 ns of their extracted arrivals for nine in ten of them. In shift, the APB domain's clk_scan leg stands four
-chain cells before the level. The APB ports are timed against clk_scan,
-and each cell taken off the leg moves their hold window about 0.04 ns
-towards the inputs at fast. With three cells the worst input kept 0.053 ns
-of hold slack without its hold cell and the worst output 0.131 ns, so the
-fourth puts both near 0.09 ns, above the hold repair's margin of 0.08 ns.
+them, so that no leaf net runs round a macro pair. The macro clock pins are
+aimed last, at the mean of their domain's registers less 0.3 ns, once every
+other delay stands. The tree is balanced on a clock wire estimate of 0.70
+ohm/um and 0.24 fF/um at slow, which put release 1.1's clock sinks within
+0.07 ns of their extracted arrivals for nine in ten of them. In shift, the
+APB domain's clk_scan leg stands four chain cells before the level. The APB
+ports are timed against clk_scan. With three cells the worst input kept
+0.053 ns of hold slack at fast without its hold cell and the worst output
+0.131 ns. With four, the APB registers came 0.12 ns later at fast on the
+extracted routes, where the clock stage's estimate put them earlier, and
+the inputs kept -0.010 to 0.106 ns, so every input and six outputs keep a
+hold cell.
 
 10. Power
 =========

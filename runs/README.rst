@@ -299,6 +299,24 @@ final database. DRC is the detailed router's own violation count.
      - 0
      - 7 after eleven rounds; 0 after the repair stage
      - 1,208,130 (sign-off record)
+   * - trial K, a7a42e9's clock stage on release 1.1's scan database
+     - a7a42e9
+     - global route and its repair
+     - -0.328
+     - -7.4
+     - +0.047 in func, +0.081 in shift
+     - 0
+     - not routed
+     - not measured
+   * - release-1.2, clean checkout of 8cbd71b
+     - 8cbd71b
+     - final, GDS, views, whole sign-off and own checks
+     - -0.420 (sign-off)
+     - -67.6 (sign-off)
+     - met in both modes (sign-off, +0.064)
+     - 0
+     - 4 after eleven rounds; 0 after the repair stage
+     - 1,197,800 (sign-off record)
 
 Records:
 
@@ -345,6 +363,9 @@ Records:
 - release-1.1.rst: the trials E and F on release 1.0's databases, where
   its LVS short was located, and release 1.1's clean run, sign-off and own
   checks
+- release-1.2.rst: the repair stage's detours found and removed (trial
+  H), the clock stage reworked and run to global route (trial K), and
+  release 1.2's clean run, sign-off and own checks
 - rtl_freeze.rst: the RTL freeze, the outline it gives, and the changes
   after it
 - scan_flush.rst, reset_xcheck.rst, own_checks.rst, idle_ratio.rst: the
@@ -352,4 +373,4 @@ Records:
 
 runs/signoff.csv is written by `signoff run --record` and holds the
 block's main sign-off figures, against which later runs are compared; its
-present figures are release 1.1's.
+present figures are release 1.2's.
