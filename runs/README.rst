@@ -316,7 +316,7 @@ final database. DRC is the detailed router's own violation count.
      - met in both modes (sign-off, +0.064)
      - 0
      - 4 after eleven rounds; 0 after the repair stage
-     - 1,197,800 (sign-off record)
+     - 1,197,760 (sign-off record)
 
 Records:
 

@@ -264,7 +264,8 @@ u_matcher/entry[5].chan[1], -0.420 ns) and one lies inside the matcher
 endpoint list). The worst slack is 0.1 ns better than release 1.0's, the
 best so far, and the misses are now the detection path alone. The setup
 failure stays under its pending row. Antenna and electrical failed only
-because their rows were still pending, and the rows are removed since.
+because their rows were still pending. With the rows removed, `signoff run
+--only antenna,electrical` on the same build passed both.
 
 6. Own checks
 =============
@@ -321,7 +322,6 @@ the same build wrote release 1.2's figures to runs/signoff.csv.
 ===========
 
 The release bars (`signoff run --release`) were not run, since
-signoff/pending is not empty. With the antenna and electrical rows
-removed, those checks were not run again. Trial K's clock flow (a7a42e9)
+signoff/pending is not empty. Trial K's clock flow (a7a42e9)
 was not routed in detail or signed off, and the cause of the APB leg's
 move on the extracted routes is not found.

@@ -63,7 +63,8 @@ Release 1.2 is made, and the design is not signed off. Release 1.2
 folder, built in one run of `make signoff`. Its sign-off reads SIGNOFF
 FAIL with 26 checks passed. Antenna and electrical failed only on their
 pending rows, which are removed since: no net breaks the antenna rule, and
-slew, capacitance and fanout pass. Routing, drc, LVS, hold, IR drop,
+slew, capacitance and fanout pass, as both checks confirmed when run again
+without the rows. Routing, drc, LVS, hold, IR drop,
 power and every function check pass. Open: setup misses by 0.420 ns on
 672 endpoints at slow (TNS -67.6 ns), all but one on the detection path;
 the record check failed on the setup figure, which is recorded since; the
