@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(BLOCK_DIR)/route.tcl
 source $::env(BLOCK_DIR)/droute.tcl
 source $::env(BLOCK_DIR)/eco.tcl
+source $::env(FLOW_DIR)/lib/guides.tcl
 
 read_stage 7_droute
 set ::clock_tree_built 1
@@ -364,6 +365,7 @@ foreach net [changed_nets] {
 # route, and the extended-end nets' before it starts.
 grt::set_allow_congestion 1
 global_route -end_incremental -allow_congestion
+unmark_congested_guides
 set destroyed 0
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
@@ -465,6 +467,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     # the diodes' nets, whose pins changed, lose their wires in the global
     # router, which frees their tracks; any wire left goes after it
     global_route -end_incremental -allow_congestion
+    unmark_congested_guides
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
