@@ -725,7 +725,9 @@ another stack. Below u_hist1's south-west pin corner, where the pin
 escapes meet the matcher's traffic in the lower band, every global route
 gives Metal3 half its tracks in 1370 to 1510 by 560 to 646 um. Signals route on
 Metal1 to Metal5, and TopMetal2 is left to the chip. The static drop is held
-to 3% per rail.
+to 3% per rail. Once the repairs on the global routes are done, every net is
+routed globally again, because their incremental routes can end over
+capacity and the detailed router refuses guides marked as congested.
 
 Two via cuts of different nets never stand at the minimum spacing of
 0.22 um where they face each other over 0.18 um or more. The kit's Magic
