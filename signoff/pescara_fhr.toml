@@ -229,7 +229,7 @@ needs   = ["build/pescara_fhr/8_final.v"]
 name    = "typical_spef_cut"
 build   = '''sed -i '/^\*D_NET \*2 /,$d' build/pescara_fhr/8_final.typ.spef'''
 command = "BLOCK_DIR=flow/pescara_fhr BUILD_DIR=build/pescara_fhr FLOW_DIR=flow STAGE=8_final SPEF=build/pescara_fhr/8_final.%s.spef CORNERS=typ MODE=func openroad -no_splash -exit scripts/clock_tree.tcl"
-says    = "drivers unannotated"
+says    = "SPEF at typ leaves"
 needs   = ["build/pescara_fhr/8_final.odb", "build/pescara_fhr/8_final.typ.spef"]
 
 # delay cells added on pclk and clk_adc data pins and on SRAM inputs
