@@ -141,12 +141,16 @@ def view_check(log):
             rows.append([mode, corner, compared.group(1), compared.group(2), f"{earliest.group(1)} ({earliest.group(2)})"])
             for port, bound in re.findall(rf"^{mode} {corner}: (\S+) is asynchronous, bounded in the block to ([\d.]+) ns", text, re.M):
                 resets.setdefault(port, {})[corner] = bound
-    if "view check passed" not in text:
-        fail(f"the view check did not pass in {log}")
+    if "view check passed" in text:
+        verdict = "passed"
+    elif "view check failed" in text:
+        verdict = "failed"
+    else:
+        fail(f"no verdict of the view check in {log}")
     views = table(["Mode", "Corner", "Figures", "Difference (ps)", "Earliest output (ps)"], rows)
     bounds = table(["Reset", "Slow", "Typical", "Fast"],
                    [[port] + [resets[port].get(corner, "-") for corner in CORNERS] for port in sorted(resets)])
-    return views, bounds
+    return views, bounds, verdict
 
 
 # ============================================================================
@@ -161,14 +165,14 @@ def main():
     parser.add_argument("--view-log", required=True, type=Path, help="output of make check-views")
     args = parser.parse_args()
 
-    views, bounds = view_check(args.view_log)
+    views, bounds, verdict = view_check(args.view_log)
     sections = [
         ("clock-tree check, insertion / skew (ns)", clock_check(args.clock_log)),
         ("Liberty clock-tree arcs, latest / earliest (ns)", liberty_arcs(args.build / "views")),
         ("interface constraints, insertion late / early (ns)", interface_insertion(args.build / "views")),
         ("static IR drop", ir_drop(args.signoff)),
         ("scan chains", scan_chains(args.build / "reports" / "4_scan.chains.rpt")),
-        ("view check", views),
+        (f"view check, {verdict}", views),
         ("reset bounds in the block, func (ns)", bounds),
     ]
     for title, body in sections:

@@ -57,17 +57,12 @@ set clock_branch_gates {u_chan_gate/* u_capture_gate/* u_matcher_gate/* u_decode
 
 # In shift the APB ports are timed against the mean clk_scan arrival, a
 # register in the clk_core tree, and the 5% derates count on both whole
-# clock paths, since a reference pin earns no common-path credit. The APB
-# leg therefore stands three chain buffers (about 0.17 ns at fast) before
-# the level. With two, release 1.0's sign-off extraction at fast left the
-# APB inputs 0.010 to 0.229 ns of hold slack without their hold cells and
-# the read-data outputs 0.166 to 0.243 ns, so 54 inputs kept a hold cell at
-# the repair's margin of 0.08 ns and the pclk hold cells came to 13.4% of
-# the domain. With three (release 1.1) the window moved only about 0.04 ns:
-# the worst input kept 0.053 ns (median 0.087 ns) and the worst output
-# 0.131 ns at fast without hold cells, and all 54 inputs kept theirs. A
-# fourth buffer puts the worst input and the worst output near 0.09 ns,
-# both above the margin.
+# clock paths, since a reference pin earns no common-path credit. At slow
+# the APB inputs then lack hold without a cell, and an earlier leg costs
+# the read-data outputs at fast. With four chain cells off on the
+# calibrated clock estimate, release 1.3's pclk hold cells took 3.63% of
+# the domain, and the read-data outputs kept +0.002 ns of hold at fast.
+# Two cells off (trial L) read 6.41% against 8.12% at global route.
 set scan_leg_trim {u_apb_clk_mux/u_mux 4}
 
 # The detection path (u_detector's report into the matcher's entries and
