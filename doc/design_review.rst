@@ -259,7 +259,9 @@ release 1.1's (runs/release-1.1.rst, runs/release-1.2.rst).
      - Quiet registers load only on a change and sit behind load-enable
        gates (41 left on clk_core); the rest stand in a fence beside the
        branch gates with a local tree from the hub.
-     - run route-7 (idle ratio)
+     - run route-7 (idle ratio); runs release-1.0 to release-1.2 (own
+       idle-ratio check): 14.8% to 14.9%, pass; run release-1.3: 15.9%,
+       after a7a42e9's gate copies and clock buffers; open
    * - C6
      - The stacked vias from the TopMetal1 straps to the Metal1 rails stood
        beside u_hist0's last pins, and 206 of route-6's 240 router
@@ -289,7 +291,10 @@ release 1.1's (runs/release-1.1.rst, runs/release-1.2.rst).
      - run release-1.0 (check-clock-tree): insertion 3.589 to 3.476 ns at
        slow, skew 1.398 ns; run release-1.1: 3.428 and 1.250 ns; run
        release-1.2: 3.190 and 1.182 ns; trial K (a7a42e9, global route,
-       estimate): 2.857 and 0.561 ns; open
+       estimate): 2.857 and 0.561 ns; run release-1.3 (a7a42e9's clock
+       stage, extracted): 2.923 and 0.803 ns, insertion met at every
+       corner, skew met at typical and fast; open at slow, where the
+       matcher's delayed registers arrive latest (D4)
    * - D3
      - pclk's hold cells stood on the APB ports, repaired in shift against
        clk_scan through the APB scan leg, and took 17.46% of the domain's
@@ -297,12 +302,17 @@ release 1.1's (runs/release-1.1.rst, runs/release-1.2.rst).
      - moderate
      - The APB scan leg stands two chain cells shorter, and the repair
        stage removes hold cells that the extraction does not need (9.4).
-       Releases 1.1 and 1.2 take it one cell shorter each.
+       Releases 1.1 and 1.2 take it one cell shorter each. From release
+       1.3 each hold cell takes the smallest cell that keeps the hold
+       margin.
      - run release-1.0 (check-hold-area): pclk 13.40%; run release-1.1:
        12.62%, the APB inputs' hold slack at fast 0.04 ns better without
        their cells, all 54 still below the repair's margin; run
        release-1.2: 14.40%, the APB registers 0.12 ns later at fast on the
-       extracted routes, cause not found; open
+       extracted routes; run release-1.3 (check-hold-area): 3.63%, with the
+       APB registers early in shift on the calibrated clock estimate and
+       378 of 623 hold cells taken smaller; the APB read data keep +0.002
+       ns of hold in shift at fast; closed
    * - D4
      - The detector's report registers were clocked 0.31 ns after the
        matcher entries that capture the one-cycle detection path, which
@@ -312,7 +322,10 @@ release 1.1's (runs/release-1.1.rst, runs/release-1.2.rst).
      - run release-1.0 (slack): launch to capture 0.075 ns, setup -0.523
        ns on 463 endpoints; run release-1.1: -1.175 ns, the worst on
        detoured nets (D7); run release-1.2: -0.420 ns on 672 endpoints,
-       all but one on this path; open
+       all but one on this path; run release-1.3: -0.703 ns on 46
+       endpoints, 13 of them on this path and 32 on the frame number into
+       the entries, while the branch delay makes the matcher clk_core's
+       latest sinks (D2); open
    * - D5
      - The repair stage put antenna diodes on the detailed routes once,
        and routing their nets again broke the rule on others: 21 nets
@@ -348,3 +361,24 @@ release 1.1's (runs/release-1.1.rst, runs/release-1.2.rst).
      - trial H on release 1.1's detailed routes: no net grown by over
        500 um (64 before); run release-1.2 (electrical): pass, setup
        -0.420 ns (slack); closed
+   * - D8
+     - With the clock stage of a7a42e9 the global-route stage's incremental
+       routes after its repairs ended over capacity and marked 18,188
+       guides as congested, and detailed routing stopped on them
+       (DRT-0352) in release 1.3's first attempt.
+     - serious
+     - Every net is routed globally again after those repairs, and guides
+       that a later incremental route marks are written again unmarked,
+       so that the detailed router takes the congestion (9.2).
+     - run release-1.3 (routing): overflow 0 after the full route, seven
+       rounds to 0 router violations, routing and drc pass; closed
+   * - D9
+     - In release 1.3 a setup pin swap in the repair stage made a 1.9 mm
+       net count as changed, and the placement estimate that it then
+       carried read its slew within the limit where the extraction had
+       read 2.90 ns; the sign-off read 2.752 ns against 2.507 ns.
+     - moderate
+     - None yet: a changed net's slew is judged on the placement estimate
+       until the final extraction.
+     - run release-1.3 (electrical): fail on three loads of net24162;
+       open

@@ -346,14 +346,16 @@ Liberty                the view check at every mode and corner, and its
 Interface constraints  read on the block's own database in place of its
                        constraints, func and shift at slow, where every
                        port's setup and hold slack agreed with the block's
-                       within 0.5 ps; typical and fast not compared, and
-                       not read in a chip-level run
+                       within 0.5 ps (run route-6's views, not repeated
+                       since); typical and fast not compared, and not read
+                       in a chip-level run
 LEF                    supply pins compared with the TopMetal1 shapes of the
                        final database, signal pins with the final stage's
-                       abstract; not read into a chip floorplan
+                       abstract (run route-6's views, not repeated since);
+                       not read into a chip floorplan
 GDS                    the sign-off's drc and routing checks, which pass,
                        and its lvs and antenna checks, which find no short,
-                       open or antenna violation (record of release 1.2,
+                       open or antenna violation (record of release 1.3,
                        section 5)
 Netlists               the sign-off's gate-level simulation on the final
                        stage's netlist, which also holds the antenna diodes;
@@ -364,8 +366,8 @@ SPEF                   read by the view check and the clock-tree check
 11. Figures of the current database
 ===================================
 
-Every figure in this section is from the final database of release 1.2
-(8cbd71b, a clean checkout built in one run of `make signoff`), the latest
+Every figure in this section is from the final database of release 1.3
+(14954bd, built by `make signoff` from an empty build folder), the latest
 run with a final database, views and a whole sign-off. The tables are
 written by scripts/integration_figures.py from that run's build, the sign-off's
 report and the output of the clock-tree check and the view check. The
@@ -383,10 +385,10 @@ has no target in shift and is reported only.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_adc   func   1.418 / 0.084  0.887 / 0.058  0.583 / 0.038
-clk_core  func   3.190 / 1.182  2.108 / 0.808  1.449 / 0.572
-pclk      func   1.383 / 0.111  0.876 / 0.057  0.579 / 0.034
-clk_scan  shift  4.733 / 1.197  3.106 / 0.808  2.122 / 0.572
+clk_adc   func   1.503 / 0.119  0.940 / 0.069  0.628 / 0.050
+clk_core  func   2.923 / 0.803  1.881 / 0.530  1.276 / 0.374
+pclk      func   1.308 / 0.097  0.818 / 0.055  0.551 / 0.045
+clk_scan  shift  4.287 / 1.172  2.697 / 0.731  1.805 / 0.505
 ========  =====  =============  =============  =============
 
 The Liberty views give each clock's latest and earliest register clock
@@ -396,10 +398,10 @@ rising edge of each, latest over earliest, in ns.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_core  func   3.158 / 1.934  2.089 / 1.248  1.437 / 0.840
-clk_adc   func   1.390 / 1.271  0.870 / 0.786  0.573 / 0.517
-pclk      func   1.348 / 1.251  0.854 / 0.787  0.566 / 0.519
-clk_scan  shift  4.605 / 3.354  3.033 / 2.182  2.081 / 1.474
+clk_core  func   2.890 / 2.035  1.861 / 1.294  1.264 / 0.865
+clk_adc   func   1.476 / 1.309  0.923 / 0.820  0.619 / 0.542
+pclk      func   1.273 / 1.136  0.797 / 0.714  0.539 / 0.472
+clk_scan  shift  4.160 / 3.114  2.622 / 1.942  1.763 / 1.286
 ========  =====  =============  =============  =============
 
 The interface constraints move the budgets by the reference register's
@@ -409,9 +411,9 @@ are listed below, late over early, in ns.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_core  func   3.177 / 2.834  1.694 / 1.486  1.133 / 0.989
-pclk      func   1.393 / 1.215  0.892 / 0.774  0.591 / 0.511
-clk_scan  shift  4.002 / 3.563  2.790 / 2.473  1.895 / 1.672
+clk_core  func   2.612 / 2.320  1.818 / 1.610  1.063 / 0.937
+pclk      func   1.303 / 1.137  0.823 / 0.713  0.546 / 0.471
+clk_scan  shift  3.803 / 3.391  2.399 / 2.134  1.599 / 1.418
 ========  =====  =============  =============  =============
 
 11.2 Static IR drop
@@ -419,15 +421,15 @@ clk_scan  shift  4.002 / 3.563  2.790 / 2.473  1.895 / 1.672
 
 The sign-off's ir check ran on the final database with every TopMetal1
 stripe held at the supply and the power of the workload run at the typical
-corner (4.616 mW). Its figures are listed below against the block's share
+corner (4.671 mW). Its figures are listed below against the block's share
 of section 3.3.
 
-====  ================  =====
-Rail  Drop              Share
-====  ================  =====
-VDD   0.095% (1.14 mV)  0.5%
-VSS   0.255% (3.06 mV)  0.5%
-====  ================  =====
+====  =================  =====
+Rail  Drop               Share
+====  =================  =====
+VDD   0.082% (0.987 mV)  0.5%
+VSS   0.095% (1.13 mV)   0.5%
+====  =================  =====
 
 11.3 Scan chains
 ----------------
@@ -451,7 +453,9 @@ Chain  Flip-flops  Lockups
 11.4 View check
 ---------------
 
-The view check passed at every mode and corner with a tolerance of 25 ps.
+The view check passed at the typical and fast corners and failed at slow
+in both modes, where the input setup of s_apb_pwdata[10] differs by
+25.3 ps against a tolerance of 25 ps (view 25.313 ns, block 25.338 ns).
 Its results are listed below with the number of figures compared, the
 largest difference between view and block, and how much later than the
 block the view gives the earliest clock-to-output.
@@ -459,16 +463,16 @@ block the view gives the earliest clock-to-output.
 =====  ======  =======  ===============  ====================
 Mode   Corner  Figures  Difference (ps)  Earliest output (ps)
 =====  ======  =======  ===============  ====================
-func   slow    246      19.3             68.5 (m_axis_tlast)
-func   typ     246      11.4             49.3 (m_axis_tvalid)
-func   fast    246      7.1              39.4 (m_axis_tlast)
-shift  slow    262      19.3             106.0 (scan_out[5])
-shift  typ     262      11.5             81.0 (scan_out[5])
-shift  fast    262      7.0              61.7 (scan_out[5])
+func   slow    246      25.3             63.4 (m_axis_tlast)
+func   typ     246      15.1             48.9 (m_axis_tlast)
+func   fast    246      9.2              40.3 (m_axis_tlast)
+shift  slow    262      25.3             102.8 (scan_out[4])
+shift  typ     262      15.1             76.2 (scan_out[4])
+shift  fast    262      9.2              58.3 (scan_out[4])
 =====  ======  =======  ===============  ====================
 
 The earliest clock-to-output of the views is later than the block's by up
-to 106.0 ps on scan_out in shift and 68.5 ps on m_axis_tlast in func,
+to 102.8 ps on scan_out in shift and 63.4 ps on m_axis_tlast in func,
 which the check reports without judging. A chip-level hold check on those
 outputs with the views is optimistic by that much.
 
@@ -478,7 +482,7 @@ listed below, in ns, for the path from the chip's reset source to the pin.
 ==========  =====  =======  =====
 Reset       Slow   Typical  Fast
 ==========  =====  =======  =====
-presetn     7.023  7.536    7.814
-rst_adc_n   6.585  7.253    7.624
-rst_core_n  6.669  7.299    7.650
+presetn     7.564  7.886    8.052
+rst_adc_n   6.587  7.254    7.624
+rst_core_n  7.254  7.670    7.898
 ==========  =====  =======  =====

@@ -780,12 +780,16 @@ other delay stands. The tree is balanced on a clock wire estimate of 0.70
 ohm/um and 0.24 fF/um at slow, which put release 1.1's clock sinks within
 0.07 ns of their extracted arrivals for nine in ten of them. In shift, the
 APB domain's clk_scan leg stands four chain cells before the level. The APB
-ports are timed against clk_scan. With three cells the worst input kept
-0.053 ns of hold slack at fast without its hold cell and the worst output
-0.131 ns. With four, the APB registers came 0.12 ns later at fast on the
-extracted routes, where the clock stage's estimate put them earlier, and
-the inputs kept -0.010 to 0.106 ns, so every input and six outputs keep a
-hold cell.
+ports are timed against clk_scan at the mean register arrival, whose
+clock path earns no common-path credit, so the derates weigh on both whole
+clock paths. At slow the APB inputs then lack hold without a cell, and a
+leg early enough for them costs the read-data outputs and the paths into
+clk_core at fast. On the calibrated estimate the leg brings the APB
+registers early, so that the inputs need few hold cells and the read-data
+outputs keep a small hold margin at fast. Hold is repaired with a margin
+of 0.08 ns, and each hold cell then takes the smallest cell (buf_1,
+dlygate4sd2_1 or dlygate4sd3_1) that keeps that margin on every path
+through it in both modes.
 
 10. Power
 =========

@@ -317,6 +317,35 @@ final database. DRC is the detailed router's own violation count.
      - 0
      - 4 after eleven rounds; 0 after the repair stage
      - 1,197,760 (sign-off record)
+   * - trial L, two APB scan leg cells off in place of four
+     - c5676d9 with the leg setting changed, not on main
+     - global route and its repair
+     - -0.303
+     - -12.7
+     - +0.081 in func, +0.081 in shift
+     - over capacity after the incremental routes, as in the first
+       attempt below
+     - not routed
+     - not measured
+   * - release-1.3, first attempt
+     - c5676d9
+     - detailed routing, stopped on congested guides (DRT-0352)
+     - -0.328 (global route, after repair)
+     - -7.4
+     - +0.047 in func, +0.081 in shift
+     - over capacity after the incremental routes
+     - not routed
+     - not measured
+   * - release-1.3, make signoff from an empty build folder
+     - 14954bd (stages to 6_groute_routes built at c5676d9, 6_groute and
+       7_droute at 9bc2f87)
+     - final, GDS, views, whole sign-off and own checks
+     - -0.703 (sign-off)
+     - -17.6 (sign-off)
+     - met in both modes (sign-off, +0.002)
+     - 0
+     - 0 after seven rounds; 0 after the repair stage
+     - 1,185,070 (sign-off record)
 
 Records:
 
@@ -366,6 +395,10 @@ Records:
 - release-1.2.rst: the repair stage's detours found and removed (trial
   H), the clock stage reworked and run to global route (trial K), and
   release 1.2's clean run, sign-off and own checks
+- release-1.3.rst: the first run to GDS of the reworked clock stage, the
+  congested guides that stopped its first attempt, the cause of pclk's
+  hold cells and the smaller hold cells, trial L, and release 1.3's run,
+  sign-off and own checks
 - rtl_freeze.rst: the RTL freeze, the outline it gives, and the changes
   after it
 - scan_flush.rst, reset_xcheck.rst, own_checks.rst, idle_ratio.rst: the
@@ -373,4 +406,4 @@ Records:
 
 runs/signoff.csv is written by `signoff run --record` and holds the
 block's main sign-off figures, against which later runs are compared; its
-present figures are release 1.2's.
+present figures are release 1.3's.
