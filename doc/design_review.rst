@@ -373,10 +373,11 @@ release 1.1's (runs/release-1.1.rst, runs/release-1.2.rst).
      - run release-1.3 (routing): overflow 0 after the full route, seven
        rounds to 0 router violations, routing and drc pass; closed
    * - D9
-     - In release 1.3 a setup pin swap in the repair stage made a 1.9 mm
-       net count as changed, and the placement estimate that it then
-       carried read its slew within the limit where the extraction had
-       read 2.90 ns; the sign-off read 2.752 ns against 2.507 ns.
+     - In release 1.3 the repair stage's design repair left a 1.9 mm net
+       whose slew the extraction read at 2.90 ns, and a setup pin swap
+       then made the net count as changed, so that the placement estimate
+       that it carried read it within the limit; the sign-off read 2.752
+       ns against 2.507 ns.
      - moderate
      - None yet: a changed net's slew is judged on the placement estimate
        until the final extraction.

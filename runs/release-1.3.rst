@@ -221,13 +221,15 @@ worse.
 The three slew misses are loads of net24162, which a buf_16 (place24162)
 at x = 523 um drives to four loads up to 1.9 mm east across the lower
 band, at 2.752, 2.691 and 2.690 ns against 2.507 ns. The repair stage saw
-them at its start on the flow's extraction (2.90 ns, 7_eco.drv_before.rpt).
-Its setup repair then swapped two pins of one load (_087623_, A to C),
-so that the net counted as changed and from then on carried the placement
-estimate, which read it within the limit (7_eco.drv.rpt is empty). The net
-was routed as before, and on the final extraction the flow reads 3.01 ns
-(one-off script). So the stage judges the slew of a changed long net on an
-estimate that is too low for it.
+them at its start on the flow's extraction (2.90 ns, 7_eco.drv_before.rpt),
+and its design repair reported two slew violations but left this net as
+it was. Its setup repair then swapped two pins of one load (_087623_, A
+to C), so that the net counted as changed and from then on carried the
+placement estimate, which read it within the limit (7_eco.drv.rpt is
+empty). The net was routed as before, and on the final extraction the
+flow reads 3.01 ns (one-off script). So the stage's closing report judges
+a changed long net on an estimate that is too low for it, and the design
+repair does not mend this net on the extraction.
 
 Hold at fast in shift is +0.002 ns, on s_apb_prdata[31]. With four chain
 cells off the APB scan leg on the calibrated estimate, the APB registers

@@ -140,8 +140,9 @@ Open items:
   so the skew and the setup have to be closed together.
 - Slew on net24162 (2.752 ns against 2.507 ns at slow): a buf_16 drives
   four loads up to 1.9 mm away. The repair stage saw the miss on its
-  extraction, but a setup pin swap made the net count as changed, and the
-  placement estimate that it then carried read it within the limit.
+  extraction and its design repair left the net as it was; a setup pin
+  swap then made the net count as changed, and the placement estimate
+  that it then carried read it within the limit.
 - Idle ratio (15.9% against 15%): the new clock stage's gate copies,
   trunk repeater and far-register buffers add to the tree that toggles in
   every idle cycle; idle power grew by 0.122 mW.
