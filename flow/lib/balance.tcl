@@ -400,6 +400,84 @@ proc split_spread_gates {branch_patterns distance gap report} {
     detailed_placement
 }
 
+# The load-enable gates of a domain are placed in a block beside the gate
+# hub, so that the ungated tree ends at one place and the long wires to the
+# registers are gated. At their registers the gates spread over the die,
+# and in release 1.3 the ungated tree that reached them drew about 0.8 of
+# the 1.73 mW of idle power. The gates are returned, so that no copy of
+# them is made.
+proc gather_load_enable_gates {branch_patterns root columns report} {
+    set block [ord::get_db_block]
+    set channel [open $report w]
+
+    # hub point, where drive_gates_from_hub puts the hub
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\/ /} [$inst getName]]
+        foreach pattern $branch_patterns {
+            if {![string match $pattern $name]} continue
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    set hub_x [expr {$sum_x / $count}]
+    set hub_y [expr {$sum_y / $count}]
+
+    # gates on the domain's clock, through buffers
+    set mux [$block findInst [string map {/ \\/} $root]]
+    set gates {}
+    set nets [list [[$mux findITerm X] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_buf_} $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+                continue
+            }
+            if {![string match sg13g2_*lgcp_* $master] || [[$term getMTerm] getName] ne "CLK"} continue
+            set name [string map {\\/ /} [$inst getName]]
+            set branch 0
+            foreach pattern $branch_patterns {
+                if {[string match $pattern $name]} {
+                    set branch 1
+                }
+            }
+            if {!$branch} {
+                lappend gates $inst
+            }
+        }
+    }
+
+    # rows of gates, centred on the hub, for legalization to settle
+    set site    [[lindex [$block getRows] 0] getSite]
+    set pitch_y [expr {2 * [$site getHeight]}]
+    set pitch_x [expr {2 * [[[lindex $gates 0] getMaster] getWidth]}]
+    set rows [expr {([llength $gates] + $columns - 1) / $columns}]
+    set index 0
+    foreach gate $gates {
+        set x [expr {$hub_x + ($index % $columns - $columns / 2) * $pitch_x}]
+        set y [expr {$hub_y + ($index / $columns - $rows / 2) * $pitch_y}]
+        lassign [$gate getLocation] old_x old_y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        puts $channel [format "%-20s from (%.1f, %.1f) to (%.1f, %.1f)" [$gate getName] \
+            [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr index
+    }
+    close $channel
+    utl::info FLW 16 "[llength $gates] load-enable gates of $root placed at the gate hub"
+    detailed_placement
+    return [lmap gate $gates { string map {\\/ /} [$gate getName] }]
+}
+
 # A branch named here gets the given number of delay cells after its gate,
 # once the tree is balanced, so that its registers capture that much later
 # than the level (useful skew for the paths that end in it).
