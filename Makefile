@@ -26,7 +26,7 @@ PYTHON   := $(or $(PYTHON_EXE),python3)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place scan cts groute droute eco final gds views report ci-place ci-floorplan-check floorplan-check-selftest clean FORCE
+.PHONY: all synth floorplan place scan cts groute droute eco eco2 final gds views report ci-place ci-floorplan-check floorplan-check-selftest clean FORCE
 
 all: report
 
@@ -45,8 +45,10 @@ CTS_INPUTS       := $(BUILD)/4_scan.odb flow/lib/cts.tcl flow/lib/balance.tcl fl
 ROUTES_INPUTS    := $(BUILD)/5_cts.odb flow/lib/groute.tcl $(BLOCK_DIR)/route.tcl $(COMMON) $(SDC)
 GROUTE_INPUTS    := $(BUILD)/6_groute.routes.odb flow/lib/antenna.tcl flow/lib/guides.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/eco.tcl $(COMMON) $(SDC)
 DROUTE_INPUTS    := $(BUILD)/6_groute.odb flow/lib/droute.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/droute.tcl $(COMMON)
-ECO_INPUTS       := $(BUILD)/7_droute.odb flow/lib/route_spef.tcl flow/lib/route_eco.tcl flow/lib/guides.tcl flow/lib/balance.tcl flow/lib/clock_trim.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/droute.tcl $(BLOCK_DIR)/eco.tcl $(COMMON) $(SDC)
-FINAL_INPUTS     := $(BUILD)/7_eco.odb flow/lib/final.tcl $(BLOCK_DIR)/route.tcl $(COMMON)
+ECO_SCRIPTS      := flow/lib/route_spef.tcl flow/lib/route_eco.tcl flow/lib/guides.tcl flow/lib/balance.tcl flow/lib/clock_trim.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/droute.tcl $(BLOCK_DIR)/eco.tcl $(COMMON) $(SDC)
+ECO_INPUTS       := $(BUILD)/7_droute.odb $(ECO_SCRIPTS)
+ECO2_INPUTS      := $(BUILD)/7_eco.odb $(ECO_SCRIPTS)
+FINAL_INPUTS     := $(BUILD)/7_eco2.odb flow/lib/final.tcl $(BLOCK_DIR)/route.tcl $(COMMON)
 GDS_INPUTS       := $(BUILD)/8_final.odb flow/lib/def2gds.py
 REPORT_INPUTS    := $(BUILD)/3_place.odb flow/lib/report.tcl flow/lib/layout_image.py flow/lib/pin_access.tcl $(COMMON) $(SDC)
 
@@ -80,6 +82,7 @@ cts:       $(BUILD)/5_cts.odb
 groute:    $(BUILD)/6_groute.odb
 droute:    $(BUILD)/7_droute.odb
 eco:       $(BUILD)/7_eco.odb
+eco2:      $(BUILD)/7_eco2.odb
 final:     $(BUILD)/8_final.odb
 gds:       $(BUILD)/8_final.gds
 report:    $(REPORTS)/3_place.png
@@ -142,6 +145,14 @@ $(STAMPS)/7_eco: $(ECO_INPUTS) FORCE
 $(BUILD)/7_eco.odb: $(STAMPS)/7_eco
 	$(call run,7_eco_spef,$(OPENROAD) flow/lib/route_spef.tcl)
 	$(call run,7_eco,$(OPENROAD) flow/lib/route_eco.tcl)
+
+# The second repair round, on the extraction of the first round's routes
+$(STAMPS)/7_eco2: $(ECO2_INPUTS) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD)/7_eco2.odb: $(STAMPS)/7_eco2
+	$(call run,7_eco2_spef,SPEF_STAGE=7_eco $(OPENROAD) flow/lib/route_spef.tcl)
+	$(call run,7_eco2,ECO_ROUND=2 $(OPENROAD) flow/lib/route_eco.tcl)
 
 $(STAMPS)/8_final: $(FINAL_INPUTS) FORCE
 	$(call stamp,openroad -version)

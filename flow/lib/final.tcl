@@ -6,7 +6,7 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(BLOCK_DIR)/route.tcl
 
-read_stage 7_eco
+read_stage 7_eco2
 
 # ============================================================================
 # Fill

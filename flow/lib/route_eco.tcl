@@ -3,6 +3,18 @@
 # Timing, design-rule and antenna repair on the detailed routes
 # ============================================================================
 
+# The repair runs in two rounds, each on the extraction of the routes that
+# it starts from (route_spef.tcl). The first (7_eco, on 7_droute) removes
+# hold cells that the extraction does not need, trims the clock tree and
+# repairs. The second (7_eco2, on 7_eco) repairs again what the first
+# round's new cells and nets left once they are routed and extracted: in
+# run eco-6 the first round timed the trimmed clock nets on the placement
+# estimate and read +0.081 ns of hold in shift, where sign-off read
+# -0.100 ns at fast on the routes.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_from  [dict get {1 7_droute 2 7_eco} $eco_round]
+set eco_stage [dict get {1 7_eco 2 7_eco2} $eco_round]
+
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(BLOCK_DIR)/route.tcl
 source $::env(BLOCK_DIR)/droute.tcl
@@ -12,7 +24,7 @@ source $::env(FLOW_DIR)/lib/guides.tcl
 source $::env(FLOW_DIR)/lib/balance.tcl
 source $::env(FLOW_DIR)/lib/clock_trim.tcl
 
-read_stage 7_droute
+read_stage $eco_from
 set ::clock_tree_built 1
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -54,7 +66,7 @@ proc changed_nets {} {
 proc load_parasitics {} {
     estimate_parasitics -placement
     foreach {corner factor} $::rc_corner_factors {
-        read_spef -corner $corner $::build_dir/7_droute.$corner.spef
+        read_spef -corner $corner $::build_dir/$::eco_from.$corner.spef
     }
     foreach net [changed_nets] {
         foreach timed [get_nets -quiet [$net getName]] {
@@ -103,7 +115,7 @@ proc report_slack {label} {
 
 time_mode func
 report_slack "Detailed routes, func"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco.drv_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$eco_stage.drv_before.rpt
 
 proc antenna_nets {report} {
     set count 0
@@ -220,44 +232,48 @@ proc hold_cells_needed {names} {
     return [dict keys $needed]
 }
 
-set hold_names [lmap inst [$block getInsts] {
-    if {![regexp {^hold\d+$} [$inst getName]]} continue
-    $inst getName
-}]
-set needed [hold_cells_needed $hold_names]
-time_mode shift
-set needed [lsort -unique [concat $needed [hold_cells_needed $hold_names]]]
+# The second round keeps every hold cell: the first has removed those that
+# its extraction did not need.
+if {$eco_round == 1} {
+    set hold_names [lmap inst [$block getInsts] {
+        if {![regexp {^hold\d+$} [$inst getName]]} continue
+        $inst getName
+    }]
+    set needed [hold_cells_needed $hold_names]
+    time_mode shift
+    set needed [lsort -unique [concat $needed [hold_cells_needed $hold_names]]]
 
-# remove_buffers refuses the kit's delay cells (RSZ-0097), so each cell's
-# loads move to its input net. A cell that drives a port stays.
-set spare {}
-foreach name $hold_names {
-    set cell   [$block findInst $name]
-    set input  [[$cell findITerm A] getNet]
-    set output [[$cell findITerm X] getNet]
-    if {$name in $needed || [llength [$output getBTerms]]} continue
-    foreach term [$output getITerms] {
-        if {[$term isInputSignal]} {
-            $term disconnect
-            $term connect $input
+    # remove_buffers refuses the kit's delay cells (RSZ-0097), so each cell's
+    # loads move to its input net. A cell that drives a port stays.
+    set spare {}
+    foreach name $hold_names {
+        set cell   [$block findInst $name]
+        set input  [[$cell findITerm A] getNet]
+        set output [[$cell findITerm X] getNet]
+        if {$name in $needed || [llength [$output getBTerms]]} continue
+        foreach term [$output getITerms] {
+            if {[$term isInputSignal]} {
+                $term disconnect
+                $term connect $input
+            }
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+        lappend spare $name
+    }
+    utl::report "[llength $spare] of [llength $hold_names] hold cells removed"
+
+    # A net that took over a removed cell's loads keeps its wire to the cell's
+    # old pin. That wire goes now, and the net is routed again with the
+    # repair's nets.
+    foreach net [changed_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
-    lappend spare $name
+    time_mode func
+    report_slack "Spare hold cells removed, func"
 }
-utl::report "[llength $spare] of [llength $hold_names] hold cells removed"
-
-# A net that took over a removed cell's loads keeps its wire to the cell's
-# old pin. That wire goes now, and the net is routed again with the
-# repair's nets.
-foreach net [changed_nets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-time_mode func
-report_slack "Spare hold cells removed, func"
 
 # ============================================================================
 # Repair in func
@@ -320,13 +336,16 @@ proc design_is_routed {args} {
 # rerouted nets came out later than the estimate that placed them: the
 # skew read 0.691 ns, the insertion 3.068 ns, and shift hold -0.064 ns on
 # APB writes into u_host_access. The window therefore stays at 0.28 ns.
-set clock_trim_window       0.28
-set clock_trim_setup_margin 0.05
-set clock_macro_span        0.58
-set core_root [$block findInst [string map {/ \\/} [lindex $clock_roots 0]]]
-trim_clock_tree $core_root clk_core [dict keys $clock_branch_delays] $clock_trim_window $clock_delay_step \
-    $clock_delay_cell $clock_trim_setup_margin $clock_macro_span {time_mode func} $report_dir/7_eco.clock_trim.rpt
-report_slack "Clock trimmed, func"
+# The second round leaves the trimmed tree as it is.
+if {$eco_round == 1} {
+    set clock_trim_window       0.28
+    set clock_trim_setup_margin 0.05
+    set clock_macro_span        0.58
+    set core_root [$block findInst [string map {/ \\/} [lindex $clock_roots 0]]]
+    trim_clock_tree $core_root clk_core [dict keys $clock_branch_delays] $clock_trim_window $clock_delay_step \
+        $clock_delay_cell $clock_trim_setup_margin $clock_macro_span {time_mode func} $report_dir/$eco_stage.clock_trim.rpt
+    report_slack "Clock trimmed, func"
+}
 
 # ============================================================================
 # Design and timing repair
@@ -344,12 +363,19 @@ report_slack "Clock trimmed, func"
 set max_wire_um 1000
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
 
-# Setup is repaired by sizing and pin swaps alone, so that the detailed
-# router meets no nets beyond those of the design-rule and hold repairs.
+# In the first round setup is repaired by sizing and pin swaps alone, so
+# that the detailed router meets no nets beyond those of the design-rule
+# and hold repairs. The second round may buffer as well: in run eco-6 the
+# worst path lost 0.92 ns on one o21ai_1, the kit's only size of that cell,
+# driving 167 fF with a 2.50 ns slew, which no sizing or swap can help.
 # Removing a buffer merges the routes of two nets, which stops the global
-# router with GRT-0703 on guides read back from the routed database.
-repair_timing -setup -setup_margin $setup_margin_ns -max_utilization 75 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# router with GRT-0703 on guides read back from the routed database, so
+# no round removes one.
+set setup_options {-skip_gate_cloning -skip_buffer_removal}
+if {$eco_round == 1} {
+    lappend setup_options -skip_buffering
+}
+repair_timing -setup -setup_margin $setup_margin_ns -max_utilization 75 {*}$setup_options
 
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5 -max_utilization 75
@@ -453,7 +479,7 @@ utl::report [format "%d of %d hold cells downsized (%d in shift, %d undone in fu
     [dict size $resized] [dict size $hold_masters] $shift_count [expr {$shift_count - [dict size $resized]}] \
     $area_before $area_after]
 report_slack "Repaired, func"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco.drv.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$eco_stage.drv.rpt
 rename design_is_routed {}
 rename design_has_wires design_is_routed
 
@@ -538,8 +564,8 @@ set_thread_count $droute_threads
 set route_options [list \
     -droute_end_iter $eco_droute_end_iteration \
     -verbose 1]
-detailed_route {*}$route_options -output_drc $report_dir/7_eco.drc.rpt
-write_stage 7_eco.routes
+detailed_route {*}$route_options -output_drc $report_dir/$eco_stage.drc.rpt
+write_stage $eco_stage.routes
 
 # ============================================================================
 # Antennas and facing via cuts
@@ -565,8 +591,8 @@ set cut_gap       0.22
 set cut_overlap   0.18
 set antenna_rounds 8
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    check_antennas -report_file $report_dir/7_eco.antenna_round$round.rpt
-    set violations [antenna_nets $report_dir/7_eco.antenna_round$round.rpt]
+    check_antennas -report_file $report_dir/$eco_stage.antenna_round$round.rpt
+    set violations [antenna_nets $report_dir/$eco_stage.antenna_round$round.rpt]
     set pairs [facing_cuts $cut_layers $cut_gap $cut_overlap]
     utl::report "Round $round: $violations nets over the antenna ratio, [llength $pairs] facing cut pairs of different nets"
     if {$violations == 0 && [llength $pairs] == 0} {
@@ -632,7 +658,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     global_connect
 
     if {[dict size $nets]} {
-        detailed_route {*}$route_options -output_drc $report_dir/7_eco.drc.rpt
+        detailed_route {*}$route_options -output_drc $report_dir/$eco_stage.drc.rpt
     }
     foreach obstruction $blocks {
         odb::dbObstruction_destroy $obstruction
@@ -642,10 +668,10 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 # The router may leave a cut on its blocked spot, which counts as a
 # violation only while the block stands, so the final wires are checked
 # again without it.
-drt::check_drc -output_file $report_dir/7_eco.drc.rpt
-check_antennas -report_file $report_dir/7_eco.antenna.rpt
+drt::check_drc -output_file $report_dir/$eco_stage.drc.rpt
+check_antennas -report_file $report_dir/$eco_stage.antenna.rpt
 
-set channel [open $report_dir/7_eco.cuts.rpt w]
+set channel [open $report_dir/$eco_stage.cuts.rpt w]
 set pairs [facing_cuts $cut_layers $cut_gap $cut_overlap]
 foreach pair $pairs {
     lassign $pair layer net box
@@ -657,4 +683,4 @@ if {[llength $pairs]} {
     utl::warn FLW 50 "[llength $pairs] facing cut pairs of different nets are left"
 }
 
-write_stage 7_eco
+write_stage $eco_stage

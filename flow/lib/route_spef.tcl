@@ -1,12 +1,14 @@
 # ============================================================================
 # route_spef.tcl
-# Parasitics of the detailed routes for the repair stage
+# Parasitics of the detailed routes for a repair round
 # ============================================================================
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(BLOCK_DIR)/route.tcl
 
-read_stage 7_droute
+# the routes of the stage that the repair round starts from
+set stage [expr {[info exists ::env(SPEF_STAGE)] ? $::env(SPEF_STAGE) : "7_droute"}]
+read_stage $stage
 
 # Extraction rewrites the routes and drops the router's patches, after
 # which the router meets over a million violations in the repair stage.
@@ -15,6 +17,6 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach {corner factor} $rc_corner_factors {
     adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    write_spef $build_dir/7_droute.$corner.spef
+    write_spef $build_dir/$stage.$corner.spef
     adjust_rc -res_factor [expr {1.0 / $factor}] -cc_factor [expr {1.0 / $factor}] -gndc_factor [expr {1.0 / $factor}]
 }
