@@ -45,10 +45,10 @@ CTS_INPUTS       := $(BUILD)/4_scan.odb flow/lib/cts.tcl flow/lib/balance.tcl fl
 ROUTES_INPUTS    := $(BUILD)/5_cts.odb flow/lib/groute.tcl $(BLOCK_DIR)/route.tcl $(COMMON) $(SDC)
 GROUTE_INPUTS    := $(BUILD)/6_groute.routes.odb flow/lib/antenna.tcl flow/lib/guides.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/eco.tcl $(COMMON) $(SDC)
 DROUTE_INPUTS    := $(BUILD)/6_groute.odb flow/lib/droute.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/droute.tcl $(COMMON)
-ECO_SCRIPTS      := flow/lib/route_spef.tcl flow/lib/route_eco.tcl flow/lib/guides.tcl flow/lib/balance.tcl flow/lib/clock_trim.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/droute.tcl $(BLOCK_DIR)/eco.tcl $(COMMON) $(SDC)
+ECO_SCRIPTS      := flow/lib/route_spef.tcl flow/lib/extraction.tcl $(BLOCK_DIR)/extraction.tcl flow/lib/route_eco.tcl flow/lib/guides.tcl flow/lib/balance.tcl flow/lib/clock_trim.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/droute.tcl $(BLOCK_DIR)/eco.tcl $(COMMON) $(SDC)
 ECO_INPUTS       := $(BUILD)/7_droute.odb $(ECO_SCRIPTS)
 ECO2_INPUTS      := $(BUILD)/7_eco.odb $(ECO_SCRIPTS)
-FINAL_INPUTS     := $(BUILD)/7_eco2.odb flow/lib/final.tcl $(BLOCK_DIR)/route.tcl $(COMMON)
+FINAL_INPUTS     := $(BUILD)/7_eco2.odb flow/lib/final.tcl flow/lib/extraction.tcl $(BLOCK_DIR)/extraction.tcl $(BLOCK_DIR)/route.tcl $(COMMON)
 GDS_INPUTS       := $(BUILD)/8_final.odb flow/lib/def2gds.py
 REPORT_INPUTS    := $(BUILD)/3_place.odb flow/lib/report.tcl flow/lib/layout_image.py flow/lib/pin_access.tcl $(COMMON) $(SDC)
 

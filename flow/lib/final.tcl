@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(BLOCK_DIR)/route.tcl
+source $::env(FLOW_DIR)/lib/extraction.tcl
 
 read_stage 7_eco2
 
@@ -27,16 +28,7 @@ write_abstract_lef -bloat_occupied_layers $build_dir/8_final.lef
 # Parasitics
 # ============================================================================
 
-# The kit's rules give nominal wires. The slow and fast files scale them by
-# the spread that sign-off takes for maximum and minimum RC.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/8_final.typ.spef
-
-foreach {corner factor} $rc_corner_factors {
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    write_spef $build_dir/8_final.$corner.spef
-    adjust_rc -res_factor [expr {1.0 / $factor}] -cc_factor [expr {1.0 / $factor}] -gndc_factor [expr {1.0 / $factor}]
-}
+# nominal wires, and the slow and fast corners as the sign-off scales them
+write_corner_spefs $build_dir/8_final 1
 
 file rename -force $build_dir/8_final.odb.partial $build_dir/8_final.odb

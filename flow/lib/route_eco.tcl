@@ -363,19 +363,17 @@ if {$eco_round == 1} {
 set max_wire_um 1000
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
 
-# In the first round setup is repaired by sizing and pin swaps alone, so
-# that the detailed router meets no nets beyond those of the design-rule
-# and hold repairs. The second round may buffer as well: in run eco-6 the
-# worst path lost 0.92 ns on one o21ai_1, the kit's only size of that cell,
-# driving 167 fF with a 2.50 ns slew, which no sizing or swap can help.
-# Removing a buffer merges the routes of two nets, which stops the global
-# router with GRT-0703 on guides read back from the routed database, so
-# no round removes one.
-set setup_options {-skip_gate_cloning -skip_buffer_removal}
-if {$eco_round == 1} {
-    lappend setup_options -skip_buffering
-}
-repair_timing -setup -setup_margin $setup_margin_ns -max_utilization 75 {*}$setup_options
+# Setup is repaired by sizing and pin swaps alone, so that the detailed
+# router meets no nets beyond those of the design-rule and hold repairs.
+# Buffering was tried in the second round of run eco-7 on eco-6's routes:
+# it took the worst slack from -0.835 to -0.580 ns on the flow's
+# extraction, but the endpoints under zero from 175 to 611 and their total
+# from -25.0 to -51.3 ns, each buffered net then timed on the placement
+# estimate. Removing a buffer merges the routes of two nets, which stops
+# the global router with GRT-0703 on guides read back from the routed
+# database.
+repair_timing -setup -setup_margin $setup_margin_ns -max_utilization 75 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent 5 -max_utilization 75
