@@ -7,9 +7,11 @@
 # alone at the slow and fast corners (C_UNIT 1.12 and 0.88 in its SPEF
 # files), keeping nominal resistance. The flow's extractions do the same,
 # so that the repair rounds and the own checks time the routes as the
-# sign-off does. Scaling resistance by 1.11 as well, as the flow did up to
-# run eco-6, read setup 0.21 ns worse at slow on eco-6's repaired routes
-# (-0.835 ns against the sign-off's -0.627 ns, run eco-7).
+# sign-off does. Up to run eco-6 the flow scaled resistance by 1.11 and
+# 0.89 as well. On eco-6's repaired routes that read setup at -0.835 ns
+# at slow and this scaling -0.823 ns (run eco-7), so the sign-off's
+# -0.627 ns on the same routes differs from the flow's timing for another
+# reason, not yet found.
 # corner  capacitance factor
 set extraction_c_factors {
     slow  1.12
