@@ -9,9 +9,10 @@
 # so that the repair rounds and the own checks time the routes as the
 # sign-off does. Up to run eco-6 the flow scaled resistance by 1.11 and
 # 0.89 as well. On eco-6's repaired routes that read setup at -0.835 ns
-# at slow and this scaling -0.823 ns (run eco-7), so the sign-off's
-# -0.627 ns on the same routes differs from the flow's timing for another
-# reason, not yet found.
+# at slow and this scaling -0.823 ns (run eco-7). The rest of the gap to
+# the sign-off's -0.627 ns is the cells' Liberty: the kit's release that
+# the flow reads gives each input pin a capacitance range, which OpenSTA
+# takes at its top for late paths and its bottom for early ones.
 # corner  capacitance factor
 set extraction_c_factors {
     slow  1.12
