@@ -363,6 +363,57 @@ if {$eco_round == 1} {
 set max_wire_um 1000
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
 
+# A logic gate on a failing setup path whose output slew passes 1 ns
+# gets a buffer beside it, which takes over its loads. On eco-6's repaired
+# routes the worst path lost 0.93 ns on one o21ai_1, the kit's only size,
+# whose route to a buffer 130 um away ran round the congestion below
+# u_hist1 and held 0.16 pF of wire; a buf_8 beside it took the flow's
+# worst slack there from -0.811 to -0.356 ns on the estimate of its nets.
+set slow_driver_slew   1.0
+set slow_driver_buffer sg13g2_buf_8
+
+proc buffer_slow_drivers {slew_limit buffer_cell} {
+    set drivers {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max 0] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} continue
+            if {[get_property $pin slew_max] > $slew_limit} {
+                dict set drivers [get_full_name $pin] [list [get_full_name $cell] [get_full_name [get_nets -of_objects $pin]]]
+            }
+        }
+    }
+    set index 0
+    dict for {pin names} $drivers {
+        lassign $names cell net
+        set inst [$::block findInst [string map {/ \\/} $cell]]
+        set term [$inst findITerm [lindex [split $pin /] end]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $buffer_cell -net $net -buffer_name slow_driver_buffer \
+            -net_name slow_driver_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+        # insert_buffer numbers the names, so the new buffer is found on the driver's net
+        foreach load [[$term getNet] getITerms] {
+            if {[$load isInputSignal] && [string match slow_driver_buffer* [[$load getInst] getName]]} {
+                set buffer [$load getInst]
+            }
+        }
+        set output [[$buffer findITerm X] getNet]
+        foreach timed [concat [get_nets -quiet [[$term getNet] getName]] [get_nets -quiet [$output getName]]] {
+            est::estimate_parasitic_net $timed
+        }
+        utl::report "$pin drives [$output getName] through [$buffer getName]"
+        incr index
+    }
+    utl::report "$index slow drivers on failing setup paths buffered"
+}
+
+buffer_slow_drivers $slow_driver_slew $slow_driver_buffer
+report_slack "Slow drivers buffered, func"
+
 # Setup is repaired by sizing and pin swaps alone, so that the detailed
 # router meets no nets beyond those of the design-rule and hold repairs.
 # Buffering was tried in the second round of run eco-7 on eco-6's routes:
