@@ -30,7 +30,9 @@ were found in release 1.0's sign-off and tried on its databases, and D7 in
 release 1.1's (runs/release-1.1.rst, runs/release-1.2.rst). D8 and D9 were
 found in release 1.3's run and sign-off, and D10 to D12 by one-off scripts
 on its databases; each fix was tried in runs eco-1 to eco-5 on its
-detailed routes (runs/eco-6.rst).
+detailed routes (runs/eco-6.rst). D13 and D14 were found in run eco-6's
+sign-off and by one-off sessions on its databases, and tried in runs eco-7
+and eco-8 (runs/eco-7.rst).
 
 .. list-table::
    :header-rows: 1
@@ -436,3 +438,30 @@ detailed routes (runs/eco-6.rst).
        but hold -0.100 ns on 44 APB write paths into u_host_access in shift
        at fast (slack), which the stage timed on the estimate of the
        trimmed clock nets; open
+   * - D13
+     - The flow's own timing read setup 0.21 ns worse than the sign-off's
+       on the same routes (-0.835 against -0.627 ns on eco-6's). It reads
+       the kit's cell Liberty, whose input pins carry capacitance ranges
+       that OpenSTA takes at their top for late paths and their bottom for
+       early ones (0.197 ns), where the sign-off reads the platform's; and
+       its extraction scaled resistance with capacitance at slow and fast,
+       where the sign-off scales capacitance alone (0.011 ns on that path,
+       up to 0.092 ns on others, and 0.047 ns of shift hold the other way).
+     - moderate
+     - The extractions scale capacitance alone, by the sign-off's factors
+       (9.2). The Liberty is not changed yet: every stage from synthesis
+       on reads it, and both differences make the flow pessimistic.
+     - one-off sessions on eco-6's final database (runs/eco-7.rst,
+       section 1): the flow's way with the platform's Liberty and the new
+       extraction gave the sign-off's figures; Liberty open
+   * - D14
+     - A logic gate of the kit's only size (o21ai_1) drove a buffer 130 um
+       away over a route that ran round the congestion below u_hist1, 0.16
+       pF of wire at 2.50 ns of slew, and cost the worst setup path 0.93 ns
+       in eco-6 and eco-7; sizing cannot help it, and letting the repair
+       stage buffer in general cost hundreds of other endpoints.
+     - moderate
+     - Each repair round puts a buf_8 beside every logic gate on a
+       failing setup path whose output slew passes 1 ns (9.3).
+     - run eco-8 (slack): setup from -0.642 to -0.156 ns, 14 to 6
+       endpoints; RELEASE14

@@ -736,6 +736,14 @@ so it would take such a pair for one contact and report a short. The
 repair on the detailed routes routes one net of each such pair again, and
 repeats its antenna repair, up to eight rounds, until the check is clean.
 
+The repair on the detailed routes runs in two rounds. The first works on
+the extraction of the detailed routes and times what it adds or changes,
+the clock trim's cells among them (9.4), on the placement estimate. The
+second works on the extraction of the first round's routes and repairs
+again what they left, without removing hold cells or trimming the tree.
+Each extraction scales the nominal wires as the sign-off does:
+capacitance by 1.12 at slow and 0.88 at fast, resistance unscaled.
+
 9.3 Timing budgets
 ------------------
 
@@ -759,7 +767,11 @@ every entry needs two or three buffer levels under the fanout limit of 8.
 The long routes across the lower band have about 0.9 ohm/um, twice the
 placement estimate, and a repeater about 0.13 ns of delay at slow, so the
 delay per micron is least near 1,250 um. The repair on the detailed routes
-therefore gives every wire of over 1,000 um a repeater.
+therefore gives every wire of over 1,000 um a repeater. A logic gate on a
+failing setup path whose output slew passes 1 ns gets a buf_8 beside it,
+which takes over its loads: the kit has one size of o21ai, and one such
+gate whose short connection was routed round the congestion below u_hist1
+drove 0.16 pF of wire at 2.5 ns of slew.
 
 9.4 Clock trees
 ---------------
@@ -776,9 +788,12 @@ delay cells (about 0.26 ns at slow, 0.12 ns at fast) after the level, so
 that the one-cycle report into the matcher's entries and answer captures
 later than it launches from the detector; every path into the matcher from
 other units keeps hold at fast, and every path out of it keeps over 2.9 ns
-of setup at slow. A load-enable gate whose registers lie more than 800 um
-apart (x plus y), or on both sides of a macro, is copied at each group of
-them, so that no leaf net runs round a macro pair. The macro clock pins are
+of setup at slow. clk_core's load-enable gates stand in rows beside the
+gate hub, ahead of their trees, so that the clock wires that cross the die
+to their registers are gated and stop in idle (section 10); their enables
+then cross the die to the hub instead. A load-enable gate of another domain
+whose registers lie more than 800 um apart (x plus y), or on both sides of
+a macro, is copied at each group of them. The macro clock pins are
 aimed last, at the mean of their domain's registers less 0.3 ns, once every
 other delay stands. The tree is balanced on a clock wire estimate of 0.70
 ohm/um and 0.24 fF/um at slow, which put release 1.1's clock sinks within

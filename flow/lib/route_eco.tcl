@@ -537,7 +537,15 @@ rename design_has_wires design_is_routed
 # ============================================================================
 
 # Only new and resized cells may move in legalisation, so that the routes
-# of the others stay valid.
+# of the others stay valid. The antenna repair leaves the cells beside its
+# diodes FIRM, which the legaliser does not move: in release 1.4's second
+# round a buffer resized among them overlapped its neighbour. Every
+# standard cell is therefore made PLACED first.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
