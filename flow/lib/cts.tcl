@@ -34,10 +34,7 @@ if {$step eq "tree"} {
     set_dont_use [get_lib_cells $dont_use_cells]
 
     join_lockups $always_on_group
-    set gathered [gather_load_enable_gates $clock_branch_gates [lindex $clock_roots 0] $clock_gate_columns \
-        $report_dir/5_cts.gate_gather.rpt]
-    split_spread_gates [concat $clock_branch_gates $gathered] $clock_gate_spread $clock_macro_gap \
-        $report_dir/5_cts.gate_split.rpt
+    split_spread_gates $clock_branch_gates $clock_gate_spread $clock_macro_gap $report_dir/5_cts.gate_split.rpt
 
     # The tree follows clk_core, clk_adc and pclk through their muxes, with
     # test_mode at 0, and is the same tree that clk_scan uses in shift. Its

@@ -83,11 +83,6 @@ set scan_leg_trim {u_apb_clk_mux/u_mux 4}
 # estimate, no repair after the removal).
 set clock_branch_delays {u_matcher_gate/u_gate 2}
 
-# The core load-enable gates stand in rows of this many beside the gate hub.
-# Their enables then cross the die to the hub, and the gate's clock pin
-# comes about the gated tree's delay before its registers.
-set clock_gate_columns     8
-
 # a load-enable gate whose output reaches further gets a buffer beside it (um)
 set clock_gate_reach       50
 
