@@ -10,9 +10,7 @@
 # sign-off does. Up to run eco-6 the flow scaled resistance by 1.11 and
 # 0.89 as well. On eco-6's repaired routes that read setup at -0.835 ns
 # at slow and this scaling -0.823 ns (run eco-7). The rest of the gap to
-# the sign-off's -0.627 ns is the cells' Liberty: the kit's release that
-# the flow reads gives each input pin a capacitance range, which OpenSTA
-# takes at its top for late paths and its bottom for early ones.
+# the sign-off's -0.627 ns was the cells' Liberty (setup.tcl).
 # corner  capacitance factor
 set extraction_c_factors {
     slow  1.12

@@ -42,10 +42,15 @@ set corners {
     fast     fast_1p32V_m40C     fast_1p32V_m55C
 }
 
+# Cells are timed with the platform's Liberty, which the sign-off reads.
+# The kit's newer release gives each input pin a capacitance range, which
+# OpenSTA takes at its top for late paths and its bottom for early ones;
+# on eco-6's routes that read setup 0.197 ns and shift hold 0.036 ns
+# worse than the sign-off (runs/eco-7.rst).
 proc liberty_files {corner} {
     foreach {name cell_suffix macro_suffix} $::corners {
         if {$name ne $corner} continue
-        set files [list $::kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib]
+        set files [list $::platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib]
         foreach cell $::macro_cells {
             lappend files $::kit_dir/sg13g2_sram/lib/${cell}_$macro_suffix.lib
         }
