@@ -538,7 +538,7 @@ rename design_has_wires design_is_routed
 
 # Only new and resized cells may move in legalisation, so that the routes
 # of the others stay valid. The antenna repair leaves the cells beside its
-# diodes FIRM, which the legaliser does not move: in release 1.4's second
+# diodes FIRM, which the legaliser does not move: in run hub-1's second
 # round a buffer resized among them overlapped its neighbour. Every
 # standard cell is therefore made PLACED first.
 foreach inst [$block getInsts] {
