@@ -420,9 +420,9 @@ and eco-8 (runs/eco-7.rst).
      - Each mode's SDC is read again over the parasitics, as the sign-off
        reads it, and the chosen registers are logged.
      - run eco-6: the shift reference is u_soft1/dout[2]_reg in the
-       stage's log; the read data's hold margin at sign-off was not read
-       out, and the sign-off's hold misses lie on the APB write data
-       (D12); open
+       stage's log; run eco-8 (slack): the APB read data keep +0.083 ns
+       of hold in shift at fast (s_apb_prdata[17]) and hold is met
+       everywhere; closed
    * - D12
      - The clock stage balances clk_core on the placement estimate, and on
        release 1.3's extraction the chan branch came 0.21 ns earlier and a
@@ -437,7 +437,10 @@ and eco-8 (runs/eco-7.rst).
        (check-clock-tree): 2.945 and 0.565 ns at slow, met at every corner,
        but hold -0.100 ns on 44 APB write paths into u_host_access in shift
        at fast (slack), which the stage timed on the estimate of the
-       trimmed clock nets; open
+       trimmed clock nets; a second repair round on the extraction of the
+       first round's routes (9.2): run eco-7 (slack) hold met at +0.051 ns,
+       run eco-8 (slack, check-clock-tree) +0.054 ns with 2.887 and 0.521 ns
+       at slow; closed
    * - D13
      - The flow's own timing read setup 0.21 ns worse than the sign-off's
        on the same routes (-0.835 against -0.627 ns on eco-6's). It reads
@@ -449,11 +452,13 @@ and eco-8 (runs/eco-7.rst).
        up to 0.092 ns on others, and 0.047 ns of shift hold the other way).
      - moderate
      - The extractions scale capacitance alone, by the sign-off's factors
-       (9.2). The Liberty is not changed yet: every stage from synthesis
-       on reads it, and both differences make the flow pessimistic.
+       (9.2), and every stage reads the platform's cell Liberty, as the
+       sign-off does.
      - one-off sessions on eco-6's final database (runs/eco-7.rst,
        section 1): the flow's way with the platform's Liberty and the new
-       extraction gave the sign-off's figures; Liberty open
+       extraction gave the sign-off's figures; runs eco-7 and eco-8 used
+       the new extraction; no run to GDS has used the platform's Liberty
+       yet (CI's synthesis only); open
    * - D14
      - A logic gate of the kit's only size (o21ai_1) drove a buffer 130 um
        away over a route that ran round the congestion below u_hist1, 0.16
@@ -464,4 +469,5 @@ and eco-8 (runs/eco-7.rst).
      - Each repair round puts a buf_8 beside every logic gate on a
        failing setup path whose output slew passes 1 ns (9.3).
      - run eco-8 (slack): setup from -0.642 to -0.156 ns, 14 to 6
-       endpoints; RELEASE14
+       endpoints; the rest of the detection paths stays open (README,
+       open items)

@@ -363,8 +363,8 @@ LEF                    supply pins compared with the TopMetal1 shapes of the
                        not read into a chip floorplan
 GDS                    the sign-off's drc and routing checks, which pass,
                        and its lvs and antenna checks, which find no short,
-                       open or antenna violation (record of run eco-6,
-                       section 6)
+                       open or antenna violation (record of runs eco-7
+                       and eco-8, section 3)
 Netlists               the sign-off's gate-level simulation on the final
                        stage's netlist, which also holds the antenna diodes;
                        pescara_fhr.physical.v not read by an LVS run
@@ -374,10 +374,11 @@ SPEF                   read by the view check and the clock-tree check
 11. Figures of the current database
 ===================================
 
-Every figure in this section is from the final database of run eco-6
-(361efb2's repair stage on release 1.3's detailed routes, then the final
-stage, the views and a whole sign-off), the latest run with a final
-database, views and a whole sign-off. The tables are
+Every figure in this section is from the final database of run eco-8
+(4238472's second repair round on eco-6's repaired routes, which start
+from release 1.3's detailed routes, then the final stage, the views and a
+whole sign-off), the latest run with a final database, views and a whole
+sign-off. The tables are
 written by scripts/integration_figures.py from that run's build, the sign-off's
 report and the output of the clock-tree check and the view check. The
 figures are replaced after each such run, and no other section holds a
@@ -394,10 +395,10 @@ has no target in shift and is reported only.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_adc   func   1.502 / 0.119  0.939 / 0.069  0.628 / 0.050
-clk_core  func   2.945 / 0.565  1.940 / 0.426  1.340 / 0.331
-pclk      func   1.307 / 0.099  0.818 / 0.056  0.550 / 0.046
-clk_scan  shift  4.321 / 1.194  2.754 / 0.781  1.866 / 0.561
+clk_adc   func   1.502 / 0.119  0.939 / 0.069  0.630 / 0.051
+clk_core  func   2.887 / 0.521  1.940 / 0.424  1.389 / 0.358
+pclk      func   1.310 / 0.101  0.821 / 0.058  0.555 / 0.046
+clk_scan  shift  4.302 / 1.198  2.753 / 0.787  1.926 / 0.609
 ========  =====  =============  =============  =============
 
 The Liberty views give each clock's latest and earliest register clock
@@ -407,10 +408,10 @@ rising edge of each, latest over earliest, in ns.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_core  func   2.912 / 2.295  1.920 / 1.453  1.328 / 0.963
-clk_adc   func   1.476 / 1.309  0.923 / 0.820  0.619 / 0.542
-pclk      func   1.272 / 1.133  0.797 / 0.712  0.538 / 0.471
-clk_scan  shift  4.193 / 3.100  2.680 / 1.930  1.824 / 1.279
+clk_core  func   2.854 / 2.281  1.920 / 1.455  1.378 / 0.984
+clk_adc   func   1.475 / 1.309  0.923 / 0.820  0.620 / 0.543
+pclk      func   1.275 / 1.135  0.800 / 0.715  0.543 / 0.475
+clk_scan  shift  4.173 / 3.080  2.679 / 1.923  1.885 / 1.290
 ========  =====  =============  =============  =============
 
 The interface constraints move the budgets by the reference register's
@@ -420,9 +421,9 @@ are listed below, late over early, in ns.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_core  func   2.652 / 2.343  1.706 / 1.498  1.138 / 0.996
-pclk      func   1.305 / 1.138  0.824 / 0.713  0.546 / 0.471
-clk_scan  shift  4.136 / 3.692  2.491 / 2.214  1.402 / 1.237
+clk_core  func   2.635 / 2.329  1.709 / 1.500  1.159 / 1.014
+pclk      func   1.306 / 1.139  0.826 / 0.716  0.551 / 0.475
+clk_scan  shift  4.102 / 3.662  2.490 / 2.213  1.414 / 1.247
 ========  =====  =============  =============  =============
 
 11.2 Static IR drop
@@ -430,13 +431,13 @@ clk_scan  shift  4.136 / 3.692  2.491 / 2.214  1.402 / 1.237
 
 The sign-off's ir check ran on the final database with every TopMetal1
 stripe held at the supply and the power of the workload run at the typical
-corner (4.763 mW). Its figures are listed below against the block's share
+corner (4.766 mW). Its figures are listed below against the block's share
 of section 3.3.
 
 ====  =================  =====
 Rail  Drop               Share
 ====  =================  =====
-VDD   0.076% (0.913 mV)  0.5%
+VDD   0.076% (0.911 mV)  0.5%
 VSS   0.092% (1.1 mV)    0.5%
 ====  =================  =====
 
@@ -469,16 +470,16 @@ block the view gives the earliest clock-to-output.
 =====  ======  =======  ===============  ====================
 Mode   Corner  Figures  Difference (ps)  Earliest output (ps)
 =====  ======  =======  ===============  ====================
-func   slow    246      1.2              66.2 (m_axis_tlast)
-func   typ     246      0.9              48.9 (m_axis_tlast)
-func   fast    246      0.7              40.9 (m_axis_tlast)
-shift  slow    262      1.8              105.7 (scan_out[4])
+func   slow    246      1.2              64.9 (m_axis_tlast)
+func   typ     246      0.8              49.1 (m_axis_tlast)
+func   fast    246      0.7              42.1 (m_axis_tlast)
+shift  slow    262      1.7              103.9 (scan_out[4])
 shift  typ     262      1.2              77.9 (scan_out[3])
-shift  fast    262      0.8              60.9 (scan_out[3])
+shift  fast    262      0.9              62.9 (scan_out[3])
 =====  ======  =======  ===============  ====================
 
 The earliest clock-to-output of the views is later than the block's by up
-to 105.7 ps on scan_out in shift and 66.2 ps on m_axis_tlast in func,
+to 103.9 ps on scan_out in shift and 64.9 ps on m_axis_tlast in func,
 which the check reports without judging. A chip-level hold check on those
 outputs with the views is optimistic by that much.
 
@@ -488,7 +489,7 @@ listed below, in ns, for the path from the chip's reset source to the pin.
 ==========  =====  =======  =====
 Reset       Slow   Typical  Fast
 ==========  =====  =======  =====
-presetn     7.563  7.886    8.052
-rst_adc_n   7.093  7.569    7.836
-rst_core_n  7.115  7.573    7.825
+presetn     7.553  7.881    8.049
+rst_adc_n   6.987  7.504    7.792
+rst_core_n  7.135  7.577    7.817
 ==========  =====  =======  =====

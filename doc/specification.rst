@@ -742,7 +742,10 @@ the clock trim's cells among them (9.4), on the placement estimate. The
 second works on the extraction of the first round's routes and repairs
 again what they left, without removing hold cells or trimming the tree.
 Each extraction scales the nominal wires as the sign-off does:
-capacitance by 1.12 at slow and 0.88 at fast, resistance unscaled.
+capacitance by 1.12 at slow and 0.88 at fast, resistance unscaled. Every
+stage times the cells with the Liberty that the sign-off reads, the
+platform's, since the kit's newer release gives each input pin a
+capacitance range that the timer takes at its worst end.
 
 9.3 Timing budgets
 ------------------
@@ -788,12 +791,9 @@ delay cells (about 0.26 ns at slow, 0.12 ns at fast) after the level, so
 that the one-cycle report into the matcher's entries and answer captures
 later than it launches from the detector; every path into the matcher from
 other units keeps hold at fast, and every path out of it keeps over 2.9 ns
-of setup at slow. clk_core's load-enable gates stand in rows beside the
-gate hub, ahead of their trees, so that the clock wires that cross the die
-to their registers are gated and stop in idle (section 10); their enables
-then cross the die to the hub instead. A load-enable gate of another domain
-whose registers lie more than 800 um apart (x plus y), or on both sides of
-a macro, is copied at each group of them. The macro clock pins are
+of setup at slow. A load-enable gate whose registers lie more than 800 um
+apart (x plus y), or on both sides of a macro, is copied at each group of
+them, so that no leaf net runs round a macro pair. The macro clock pins are
 aimed last, at the mean of their domain's registers less 0.3 ns, once every
 other delay stands. The tree is balanced on a clock wire estimate of 0.70
 ohm/um and 0.24 fF/um at slow, which put release 1.1's clock sinks within

@@ -391,6 +391,34 @@ final database. DRC is the detailed router's own violation count.
      - 0
      - 0 after the repair stage
      - 1,198,469 (sign-off)
+   * - eco-7, second repair round on eco-6's 7_eco, extraction as the
+       sign-off's
+     - 554906c's repair stage on eco-6's build
+     - final, GDS, views, whole sign-off and own checks
+     - -0.642 (sign-off)
+     - -4.7 (sign-off)
+     - +0.051 (sign-off)
+     - 0
+     - 0 after the repair stage
+     - 1,200,700 (sign-off)
+   * - eco-8, eco-7 with slow drivers buffered
+     - 4238472's repair stage on eco-6's build
+     - final, GDS, views, whole sign-off and own checks
+     - -0.156 (sign-off)
+     - -0.41 (sign-off)
+     - +0.054 (sign-off)
+     - 0
+     - 0 after the repair stage
+     - 1,200,800 (sign-off)
+   * - hub-1, load-enable gates at the gate hub, from an empty build folder
+     - 9d917c9 to 33424f3 (runs/hub-1.rst)
+     - final, stopped there
+     - -0.299 (second repair round's own timing)
+     - -3.6 (the same)
+     - +0.069 (the same)
+     - 0
+     - 0 after the repair stage
+     - not measured
 
 Records:
 
@@ -448,6 +476,11 @@ Records:
   the clock trim on the extraction, the port references of the repair
   stage, runs eco-1 to eco-6 on release 1.3's detailed routes, the views
   without a driving cell, and the idle power split by cell
+- eco-7.rst: the flow's timing against the sign-off's (Liberty and
+  extraction corners), the second repair round (run eco-7) and the
+  slow-driver buffers (run eco-8)
+- hub-1.rst: clk_core's load-enable gates at the gate hub, run from an
+  empty build folder, and the clock tree that it cost
 - rtl_freeze.rst: the RTL freeze, the outline it gives, and the changes
   after it
 - scan_flush.rst, reset_xcheck.rst, own_checks.rst, idle_ratio.rst: the
@@ -455,4 +488,4 @@ Records:
 
 runs/signoff.csv is written by `signoff run --record` and holds the
 block's main sign-off figures, against which later runs are compared; its
-present figures are release 1.3's.
+present figures are run eco-8's.

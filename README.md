@@ -10,9 +10,9 @@ leave on a 32-bit AXI4-Stream, and a host reaches every register, SRAM and
 the matcher table over APB. The block is one flat level with ten SRAM
 macros.
 
-![Final database of run eco-6, cells by unit](runs/eco-6.units.png)
+![Final database of run eco-8, cells by unit](runs/eco-8.units.png)
 
-The picture shows the final database of run eco-6 with its cells
+The picture shows the final database of run eco-8 with its cells
 coloured by unit: the macro rows in two columns on the west side, the FFT
 buffer in the top row, the two middle pairs standing apart with channels
 beside them, the matcher filling the lower band and the Viterbi decoder
@@ -21,94 +21,106 @@ the north-east, beside the turned traceback memory.
 ## Targets and results
 
 The targets of the specification and the figures measured so far are
-listed below, each with the commit and run that gave it. Release 1.3
+listed below, each with the commit and run that gave it. Run eco-8
+(runs/eco-7.rst, 4238472's repair stage) is the latest measured state: a
+second repair round on the extraction of run eco-6's repaired routes,
+then the final stage, the GDS, the views, the whole sign-off and the own
+checks. Its databases up to 7_droute are release 1.3's and its first
+repair round is eco-6's (runs/eco-6.rst, 361efb2), on a copy of their
+build folders; no clean checkout was built. Release 1.3
 (runs/release-1.3.rst, 14954bd) is the latest run to GDS and sign-off
-from an empty build folder: `make signoff` in two invocations, whose
-checkout moved from c5676d9 to 9bc2f87 and 14954bd, each commit changing
-only the stages that it rebuilt. Run eco-6 (runs/eco-6.rst, 361efb2) ran
-the present repair stage, with the clock trim and the wire limit, on a
-copy of release 1.3's build folder from its detailed routes on, and then
-the final stage, the views, the whole sign-off and the own checks. Its
-RTL and netlist are those of releases 1.0 to 1.3, route-12 and route-9
-(runs/route-12.rst); the registered table request of runs route-10 and
-route-11 was withdrawn (runs/route-11.rst). Releases 1.0 (da70908), 1.1
-(e998f27) and 1.2 (8cbd71b) are superseded. Sign-off figures are
-extracted; figures marked as estimates are on the global routes or on
-placement parasitics.
+from an empty build folder. Run hub-1 (runs/hub-1.rst) took the
+load-enable gates to the gate hub from an empty build folder and was
+stopped after the final stage when its clock tree failed. The RTL and
+netlist of every run named here are those of releases 1.0 to 1.3,
+route-12 and route-9 (runs/route-12.rst); the registered table request
+of runs route-10 and route-11 was withdrawn (runs/route-11.rst).
+Releases 1.0 (da70908), 1.1 (e998f27) and 1.2 (8cbd71b) are superseded.
+Sign-off figures are extracted; figures marked as estimates are on the
+global routes or on placement parasitics.
 
 | Target | Specification | Measured | Commit and run |
 |---|---|---|---|
 | Sustained rate | one frame every 30,720 cycles | 12,431 cycles from a frame's last sample to the end of its detection | 5232902, test=workload |
-| Size | estimate of about 31,000 cells | 65,503 cells synthesized at MATCHER_ENTRIES = 24 (route-8, route-9, route-12 and releases 1.0 to 1.3, one netlist; 66,121 with the withdrawn table request of route-10 and route-11); the estimate corrected from the first synthesis is 65,000, mostly the matcher (about 1,000 cells an entry) and the Viterbi decoder (14,500) (runs/first_synthesis.rst) | a0a55e3, route-12 synthesis |
-| Setup at slow, 5% OCV | no negative slack | eco-6: -0.627 ns, 26 of 14,519 endpoints, TNS -5.4 ns (sign-off), the worst from the detector's report into the matcher entries, where one o21ai_1 drives 167 fF. Release 1.3: -0.703 ns on 46, TNS -17.6 ns; release 1.2: -0.420 ns on 672, TNS -67.6 ns; release 1.0: -0.523 ns on 463. The registered table request of route-10 and route-11 left the detection paths at -1.434 and -1.364 ns on their global routes and was withdrawn | 361efb2, eco-6 |
-| Hold, every corner and mode | no negative slack | eco-6: -0.100 ns in shift at fast on 44 endpoints (APB write data into u_host_access, whose registers the clock trim delayed) and -0.008 ns in func at fast on 4 (sign-off); the repair stage's own timing read +0.081 ns. Release 1.3: met, +0.002 ns in shift at fast | 361efb2, eco-6 |
-| Slew, capacitance, fanout | kit limits | eco-6: pass (sign-off electrical check); the repair stage gives every wire of over 1,000 um a repeater. Release 1.3: slew 2.752 ns against 2.507 ns at slow on three loads of one 1.9 mm net (net24162) | 361efb2, eco-6 |
-| clk_core insertion and skew | 3.0 ns, 0.6 ns | eco-6: 2.945 and 0.565 ns at slow, 1.940 and 0.426 ns at typical, 1.340 and 0.331 ns at fast in func (SRAM offset 0.190 ns at slow), after the repair stage's trim on the extraction; latest u_frame_ctrl/gate_decoder, earliest u_viterbi/metric[77]. Release 1.3: 2.923 and 0.803 ns at slow; release 1.2: 3.190 and 1.182 ns | 361efb2, eco-6 |
-| clk_adc and pclk insertion and skew | 2.7 ns, 0.5 ns | 1.502 and 0.119 ns, 1.307 and 0.099 ns at slow in func | 361efb2, eco-6 |
-| Port skew and clock slew | sign-off limits | pass (sign-off clocks check) | 361efb2, eco-6 |
-| Clock-tree fanout | 8 (kit) | passes (sign-off electrical check, fanout items); run eco-2's trim had left two tree buffers at 10 and 9 | 361efb2, eco-6 |
-| Hold-buffer area | at most 8% in each domain | eco-6: pclk 7.03%, block 0.88%, SRAM inputs 23.6 um2 (final database). Release 1.3: pclk 3.63%; release 1.2: 14.40% | 361efb2, eco-6 |
-| Idle power ratio | at most 15% | eco-6: 16.4% (idle 1.797 mW, sustained 10.946 mW, final netlist, typical, extracted), over the limit. Release 1.3: 15.9%; release 1.2: 14.8%; route-6: 24.7% | 361efb2, eco-6 |
-| Outline | 3:2, 52% at the start; die at most 4,240,330 um2 | die fixed at 2,515.20 x 1,685.88 um (4,240,330 um2), core 2,495.04 x 1,663.20 um; 52.4% at the start; 60.9% of the core on eco-6's final database | f75d709, route-7; 361efb2, eco-6 |
+| Size | estimate of about 31,000 cells | 65,503 cells synthesized at MATCHER_ENTRIES = 24 (route-8, route-9, route-12 and releases 1.0 to 1.3, one netlist; 66,121 with the withdrawn table request of route-10 and route-11); the estimate corrected from the first synthesis is 65,000, mostly the matcher (about 1,000 cells an entry) and the Viterbi decoder (14,500) (runs/first_synthesis.rst). From 743db82 synthesis maps with the platform's Liberty, and CI's netlist holds 64,952 cells where release 1.3's holds 64,959 (the sign-off's synth_cells count); no run to GDS has used it yet | a0a55e3, route-12 synthesis; 743db82, CI |
+| Setup at slow, 5% OCV | no negative slack | eco-8: -0.156 ns, 6 of 14,519 endpoints, TNS -0.41 ns (sign-off), all from the detector's report into the matcher entries, the worst into u_matcher/entry[11].state[1]. eco-7 (second repair round alone): -0.642 ns on 14; eco-6: -0.627 ns on 26; release 1.3: -0.703 ns on 46, TNS -17.6 ns; release 1.0: -0.523 ns on 463. The registered table request of route-10 and route-11 left the detection paths at -1.434 and -1.364 ns on their global routes and was withdrawn | 4238472, eco-8 |
+| Hold, every corner and mode | no negative slack | eco-8: met, +0.054 ns (sign-off); eco-7: +0.051 ns. eco-6, without the second repair round: -0.100 ns in shift at fast on 44 APB write paths; release 1.3: +0.002 ns | 4238472, eco-8 |
+| Slew, capacitance, fanout | kit limits | eco-8: pass (sign-off electrical check); the repair stage gives every wire of over 1,000 um a repeater. Release 1.3: slew 2.752 ns against 2.507 ns at slow on three loads of one 1.9 mm net (net24162) | 4238472, eco-8 |
+| clk_core insertion and skew | 3.0 ns, 0.6 ns | eco-8: 2.887 and 0.521 ns at slow, 1.940 and 0.424 ns at typical, 1.389 and 0.358 ns at fast in func (SRAM offset 0.187 ns at slow), on extraction scaled as the sign-off's; latest u_matcher/entry[23].accepted[0], earliest u_soft0's clock pin. eco-6: 2.945 and 0.565 ns at slow on the old extraction corners; release 1.3: 2.923 and 0.803 ns; run hub-1: 3.591 and 1.120 ns on its 7_eco | 4238472, eco-8 |
+| clk_adc and pclk insertion and skew | 2.7 ns, 0.5 ns | 1.502 and 0.119 ns, 1.310 and 0.101 ns at slow in func | 4238472, eco-8 |
+| Port skew and clock slew | sign-off limits | pass (sign-off clocks check) | 4238472, eco-8 |
+| Clock-tree fanout | 8 (kit) | passes (sign-off electrical check, fanout items); run eco-2's trim had left two tree buffers at 10 and 9 | 4238472, eco-8 |
+| Hold-buffer area | at most 8% in each domain | eco-8: pclk 7.35%, clk_adc 2.51%, clk_core 0.87%, SRAM inputs 23.6 um2 (final database). eco-6: pclk 7.03%; release 1.3: pclk 3.63%; release 1.2: 14.40% | 4238472, eco-8 |
+| Idle power ratio | at most 15% | eco-8: 16.4% (idle 1.798 mW, sustained 10.946 mW, final netlist, typical, extracted), over the limit; eco-6: 16.4%; release 1.3: 15.9%; release 1.2: 14.8%; route-6: 24.7%. run hub-1, with the load-enable gates at the gate hub: 16.3%, its clock tree failed | 4238472, eco-8 |
+| Outline | 3:2, 52% at the start; die at most 4,240,330 um2 | die fixed at 2,515.20 x 1,685.88 um (4,240,330 um2), core 2,495.04 x 1,663.20 um; 52.4% at the start; 60.9% of the core on eco-8's final database | f75d709, route-7; 4238472, eco-8 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check | be54b66, CI |
-| Scan | eight chains, lockups at branch changes | 8 chains of 813 to 820 flops, 48 lockups; the flush passes on the final netlist | 361efb2, eco-6 |
+| Scan | eight chains, lockups at branch changes | 8 chains of 813 to 820 flops, 48 lockups; the flush passes on the final netlist | 4238472, eco-8 |
 | Macro supply | every supply bar joined | a via on every Metal4 supply bar of the ten macros (floorplan check) | 4206491, route-4 and CI |
-| Static IR drop | 3% per rail | 1.105 mV (0.092%) at worst (sign-off ir check, static, supplies over the TopMetal1 pins) | 361efb2, eco-6 |
-| Antennas | sign-off limits | none over the ratio after four diode rounds in the repair stage (94, 3, 1 nets, then 0) | 361efb2, eco-6 |
-| DRC and LVS | clean | drc no error, without the kit's extra rules; sign-off routing check passes; LVS finds no short and no open. Release 1.0's one LVS short was two facing Via1 cuts of different nets at the minimum spacing, which the kit's Magic reading joins; the repair stage routes such pairs again | 361efb2, eco-6 |
-| Testbench | every run passes | 16 of 16 on RTL; gatesim 20 of 20 on the synthesized and final netlists (sign-off) | 361efb2, eco-6 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 in control (sign-off mutants check) | 361efb2, eco-6 |
-| Coverage | 90% of lines and branches | 99.72%, 99.03% (sign-off coverage check) | 361efb2, eco-6 |
-| Timing views | within 25 ps of the block (integration notes, 10.2) | eco-6: 1.2 ps in func and 1.8 ps in shift at slow, every mode and corner within 1.8 ps; release 1.3: 25.3 ps at slow | 361efb2, eco-6 |
+| Static IR drop | 3% per rail | 1.102 mV (0.092%) at worst (sign-off ir check, static, supplies over the TopMetal1 pins) | 4238472, eco-8 |
+| Antennas | sign-off limits | none over the ratio (sign-off antenna check); the second repair round's diode rounds went from 7 nets to 0 | 4238472, eco-8 |
+| DRC and LVS | clean | drc no error, without the kit's extra rules; sign-off routing check passes; LVS finds no short and no open. Release 1.0's one LVS short was two facing Via1 cuts of different nets at the minimum spacing, which the kit's Magic reading joins; the repair stage routes such pairs again | 4238472, eco-8 |
+| Testbench | every run passes | 16 of 16 on RTL; gatesim 20 of 20 on the synthesized and final netlists (sign-off) | 4238472, eco-8 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 in control (sign-off mutants check) | 4238472, eco-8 |
+| Coverage | 90% of lines and branches | 99.72%, 99.03% (sign-off coverage check) | 4238472, eco-8 |
+| Timing views | within 25 ps of the block (integration notes, 10.2) | eco-8: 1.2 ps in func and 1.7 ps in shift at slow, every mode and corner within 1.7 ps; release 1.3: 25.3 ps at slow | 4238472, eco-8 |
 
 ## Status
 
-The design is not signed off. Run eco-6 (runs/eco-6.rst) is the latest
-measured state: 361efb2's repair stage on release 1.3's detailed routes,
-then the final stage, the views, the whole sign-off and the own checks.
-Its sign-off reads SIGNOFF OPEN with 30 checks passed, drc, LVS,
-routing, antenna, electrical, faults and every function check among them.
-The slack check stays open on setup (-0.627 ns on 26 endpoints at slow)
-and now on hold (-0.100 ns on 44 APB
-write paths into u_host_access in shift at fast, and -0.008 ns on 4 in
-func). The own checks pass on scan flush, reset-x, utilization, the
-hold-cell share (pclk 7.03% against 8%), clk_core's tree (2.945 ns and
-0.565 ns at slow, against 3.0 and 0.6) and the view check (1.8 ps against
-25 ps), and fail on the idle ratio (16.4% against 15%).
+The design is not signed off. Run eco-8 (runs/eco-7.rst) is the latest
+measured state: a second repair round with the slow-driver buffers on the
+extraction of run eco-6's repaired routes, then the final stage, the GDS,
+the views, the whole sign-off and the own checks. Its sign-off reads
+SIGNOFF FAIL with 29 checks passed: the slack check stays open on setup
+alone (-0.156 ns on 6 endpoints at slow, hold met at +0.054 ns), and the
+record check failed on figures that moved from release 1.3's row, which
+eco-8's now replace in runs/signoff.csv. drc, LVS, routing, antenna,
+electrical, ir, power, clocks, faults and every function check pass. The
+own checks pass on scan flush, reset-x, utilization, the hold-cell share
+(pclk 7.35% against 8%) and clk_core's tree (2.887 ns and 0.521 ns at
+slow, against 3.0 and 0.6), and the view check (1.7 ps against 25 ps), and fail on the idle ratio (16.4% against 15%).
 `signoff run --release` was not run, since signoff/pending is not empty.
 
-Against release 1.3, eco-6 passes the electrical check (the slew miss on
-a 1.9 mm net is gone), meets clk_core's skew at every corner, passes the
-view check and cuts the setup misses from 46 to 26 (TNS -17.6 to -5.4
-ns), and fails hold, which release 1.3 met. Three changes did this:
+Against eco-6, eco-8 meets hold and cuts the setup misses from 26 to 6
+(TNS -5.4 to -0.41 ns). Three changes did this:
 
-- The repair on the detailed routes gives every wire of over 1,000 um a
-  repeater (149e403). Long routes across the lower band read about 0.9
-  ohm/um, twice the placement estimate. The same limit in every repair
-  from placement on (run wire-1) left global-route setup at -1.366 ns
-  against -0.328 ns, so it stands in that repair alone.
-- The repair stage balances clk_core again on the extraction, before any
-  repair (8e1294a to 361efb2). A window of 0.28 ns gave 0.565 ns of skew;
-  0.20 ns (run eco-5) put 116 delay cells on the tree and missed
-  insertion.
-- The views are written without the driving cell, each input at the
-  slew that it gives (93dea21), and the repair stage picks the port
-  references over the parasitics, as the sign-off does (8e1294a).
+- The repair on the detailed routes runs a second round on the
+  extraction of the first round's routes (d80cc93). The first round timed
+  the clock trim's new nets and its other changes on the placement
+  estimate, where it read shift hold at +0.081 ns against the sign-off's
+  -0.100 ns.
+- A logic gate on a failing setup path whose output slew passes 1 ns gets
+  a buf_8 beside it (4238472). eco-6's worst path lost 0.93 ns on one
+  o21ai_1, the kit's only size, whose 130 um connection was routed round
+  the congestion below u_hist1 and held 0.16 pF.
+- The flow's extractions scale capacitance alone at slow and fast, as the
+  sign-off does (554906c).
 
-Since route-6 the host read is gathered in two registered stages and quiet
-registers sit behind load-enable gates. These RTL changes after the freeze
-have sign-off paths as their reasons (runs/rtl_freeze.rst). A registered
-table request in the matcher was tried and withdrawn, since it cost the
-detection paths about a nanosecond at global route (runs/route-11.rst).
-The flow keeps rail via stacks off the macro pin corners, drives every
-SRAM input from a buffer at the pin edge, repeats the lockup outputs,
-shares tie cells, splits every clock net to 8 loads, fences the always-on
-registers beside the branch gates, puts the balancing chain of a gated
-branch after its gate, repairs hold in each mode under that mode's SDC,
-estimates wires at placement and on the global routes with values fitted
-to the extraction, and repairs again on the detailed routes before the
-final stage, where it also balances clk_core again on the extraction and
-gives every wire of over 1,000 um a repeater.
+A one-off study found the rest of the gap between the flow's timing and
+the sign-off's: the kit's cell Liberty, which the flow read, gives each
+input pin a capacitance range that made setup 0.197 ns and shift hold
+0.036 ns pessimistic. 743db82 times every stage with the platform's
+Liberty, which the sign-off reads; no run to GDS has used it yet. Run
+hub-1 gathered clk_core's load-enable gates at the gate hub to cut idle
+power, from an empty build folder. Its gated trees came out up to 0.6 ns
+later on the extraction than on the clock stage's estimate, clk_core
+read 3.591 ns of insertion and 1.120 ns of skew, and c1e21ed took the
+change back (runs/hub-1.rst).
+
+Before that, run eco-6 gave every wire of over 1,000 um a repeater in the
+repair stage (149e403), balanced clk_core again on the extraction
+(8e1294a to 361efb2), and wrote the views without the driving cell
+(93dea21). Since route-6 the host read is gathered in two registered
+stages and quiet registers sit behind load-enable gates. These RTL
+changes after the freeze have sign-off paths as their reasons
+(runs/rtl_freeze.rst). A registered table request in the matcher was
+tried and withdrawn, since it cost the detection paths about a
+nanosecond at global route (runs/route-11.rst). The flow keeps rail via
+stacks off the macro pin corners, drives every SRAM input from a buffer
+at the pin edge, repeats the lockup outputs, shares tie cells, splits
+every clock net to 8 loads, fences the always-on registers beside the
+branch gates, puts the balancing chain of a gated branch after its gate,
+repairs hold in each mode under that mode's SDC, and estimates wires at
+placement and on the global routes with values fitted to the extraction.
 
 The sign-off's drc leaves out the kit's extra rules, as a release does for
 a block of over 10,000 cells (`[decks] extra_rules = false`); with them it
@@ -131,30 +143,28 @@ and hold cells taken smaller where the margin allows.
 
 Open items:
 
-- Hold after the clock trim: the trim delays subtrees of clk_core, among
-  them u_host_access's registers, and their new nets are timed on the
-  placement estimate until the final extraction. The repair stage's own
-  timing read shift hold at +0.081 ns where the sign-off reads -0.100 ns
-  on 44 APB write paths. Run eco-1, without the trim, met hold (+0.008 ns)
-  and missed clk_core's skew (0.802 ns).
-- Setup: the matcher's compare and select over all 24 entries is fixed
-  at one cycle by the specification, and each entry's 78 registers spread
-  over the whole lower band. In eco-6 the worst path runs from the
-  detector's report into the entries (-0.627 ns) and loses 0.92 ns on one
-  o21ai_1 driving 167 fF, which the repair stage, sizing and swapping pins
-  only, cannot mend, since the kit has no larger o21ai. Four attempts
-  before have not closed the path: repair at placement and on both kinds
-  of routes (route-9, route-12), a reworked select in the entry update
-  (place-4), entry tiles at placement (place-5) and the matcher's clock
-  branch two delay cells later (release 1.0).
+- No run has taken the present flow from an empty build folder: eco-8
+  reuses release 1.3's databases to 7_droute and eco-6's first repair
+  round, and the platform's Liberty (743db82) and the freed FIRM cells
+  (33424f3) came after it.
+- Setup: six paths from the detector's report into the matcher entries
+  miss by up to 0.156 ns. The matcher's compare and select over all 24
+  entries is fixed at one cycle by the specification, and each entry's
+  78 registers spread over the whole lower band. The worst path spreads
+  its delay over some forty gates; its largest stage is an o21ai_1 at
+  0.52 ns of slew, under the slow-driver limit. Attempts before have not
+  closed the path: repair at placement and on both kinds of routes
+  (route-9, route-12), a reworked select in the entry update (place-4),
+  entry tiles at placement (place-5), the matcher's clock branch two delay
+  cells later (release 1.0), and the repair rounds and slow-driver
+  buffers (eco-6 to eco-8).
 - Idle ratio (16.4% against 15%): 1.56 of release 1.3's 1.73 mW of
   idle power is the clock network that no gate stops, most of it the tree
   that spans the die to reach load-enable gates placed beside their
-  registers. Gathering those gates at the gate hub is estimated at 0.5 to
-  0.65 mW and was not run.
-- The flow's extraction scales resistance and capacitance at the slow and
-  fast corners, where the sign-off scales capacitance alone; on the APB
-  read data this made 0.016 ns of a hold margin.
+  registers. Gathering those gates at the gate hub (run hub-1) broke
+  clk_core's tree and, with the trim's delay cells on the ungated leaves,
+  saved no idle power (16.3%); the trees below a gate at the hub would
+  need their own trunks and an estimate that holds on the routes.
 - Two mutants survive that no port shows in a legal sequence (the capture
   gate's SCE and a CORDIC hold bit), and the hold of a tick over a
   detection pass is reached by no legal input (runs/bench.rst,
@@ -177,7 +187,7 @@ checks. `make model` runs the reference model at full time scale.
 
 `make gds` takes the design from RTL to the final database and GDS, one
 database per stage (1_synth to 8_final); the final stage reads the repair
-on the detailed routes (7_eco). `make views` writes the hand-off views to
+on the detailed routes in two rounds (7_eco, 7_eco2). `make views` writes the hand-off views to
 build/pescara_fhr/views: Liberty and an interface SDC for func and shift at
 slow, typical and fast, the LEF abstract, the netlist with and without
 physical-only cells, SPEF and GDS (doc/integration.rst). `make units
