@@ -155,7 +155,7 @@ record                fail: power and setup against          fail: power
 clock tree (own)      pass, 2.887 and 0.521 ns at slow       pass, 2.890 ns at slow
 hold area (own)       pass, pclk 7.35%, block 0.97%          pass, pclk 7.35%
 idle ratio (own)      fail, 16.4% (idle 1.798 mW)            fail, 16.4%
-views (own)           pass, 1.7 ps at worst                  not run
+views (own)           pass, 1.7 ps at worst                  pass, 1.7 ps at worst
 ====================  =====================================  ===================================
 
 The verdict was SIGNOFF FAIL with 29 checks passed: slack open on setup
@@ -165,11 +165,12 @@ routing,constrained,exceptions,bench --record` on eco-8's build then wrote
 its figures to runs/signoff.csv.
 
 The worst path, u_detector/report_phase_held[0] into
-u_matcher/entry[11].state[1] (-0.156 ns), spreads its delay over some
-forty gates of the report compare and the entry update; its largest stage
+u_matcher/entry[11].state[1] (-0.156 ns), spreads its delay over 47
+cell stages of the report compare and the entry update; its largest stage
 is a second o21ai_1 (_071617_, 0.48 ns), driving 32 fF at 0.52 ns of
-slew, under the rule's limit. All six misses start at the detector's
-report.
+slew, under the rule's limit. Of the five failing paths in the
+sign-off's report, four start at the detector's report and one at
+u_host_access/time_tol[1], each into the matcher.
 
 4. What the repository's flow now is
 ====================================

@@ -43,10 +43,10 @@ global routes or on placement parasitics.
 |---|---|---|---|
 | Sustained rate | one frame every 30,720 cycles | 12,431 cycles from a frame's last sample to the end of its detection | 5232902, test=workload |
 | Size | estimate of about 31,000 cells | 65,503 cells synthesized at MATCHER_ENTRIES = 24 (route-8, route-9, route-12 and releases 1.0 to 1.3, one netlist; 66,121 with the withdrawn table request of route-10 and route-11); the estimate corrected from the first synthesis is 65,000, mostly the matcher (about 1,000 cells an entry) and the Viterbi decoder (14,500) (runs/first_synthesis.rst). From 743db82 synthesis maps with the platform's Liberty, and CI's netlist holds 64,952 cells where release 1.3's holds 64,959 (the sign-off's synth_cells count); no run to GDS has used it yet | a0a55e3, route-12 synthesis; 743db82, CI |
-| Setup at slow, 5% OCV | no negative slack | eco-8: -0.156 ns, 6 of 14,519 endpoints, TNS -0.41 ns (sign-off), all from the detector's report into the matcher entries, the worst into u_matcher/entry[11].state[1]. eco-7 (second repair round alone): -0.642 ns on 14; eco-6: -0.627 ns on 26; release 1.3: -0.703 ns on 46, TNS -17.6 ns; release 1.0: -0.523 ns on 463. The registered table request of route-10 and route-11 left the detection paths at -1.434 and -1.364 ns on their global routes and was withdrawn | 4238472, eco-8 |
+| Setup at slow, 5% OCV | no negative slack | eco-8: -0.156 ns, 6 of 14,519 endpoints, TNS -0.41 ns (sign-off), into the matcher: of the five paths in the sign-off's report, four start at the detector's report and one at u_host_access/time_tol[1]; the worst into u_matcher/entry[11].state[1]. eco-7 (second repair round alone): -0.642 ns on 14; eco-6: -0.627 ns on 26; release 1.3: -0.703 ns on 46, TNS -17.6 ns; release 1.0: -0.523 ns on 463. The registered table request of route-10 and route-11 left the detection paths at -1.434 and -1.364 ns on their global routes and was withdrawn | 4238472, eco-8 |
 | Hold, every corner and mode | no negative slack | eco-8: met, +0.054 ns (sign-off); eco-7: +0.051 ns. eco-6, without the second repair round: -0.100 ns in shift at fast on 44 APB write paths; release 1.3: +0.002 ns | 4238472, eco-8 |
 | Slew, capacitance, fanout | kit limits | eco-8: pass (sign-off electrical check); the repair stage gives every wire of over 1,000 um a repeater. Release 1.3: slew 2.752 ns against 2.507 ns at slow on three loads of one 1.9 mm net (net24162) | 4238472, eco-8 |
-| clk_core insertion and skew | 3.0 ns, 0.6 ns | eco-8: 2.887 and 0.521 ns at slow, 1.940 and 0.424 ns at typical, 1.389 and 0.358 ns at fast in func (SRAM offset 0.187 ns at slow), on extraction scaled as the sign-off's; latest u_matcher/entry[23].accepted[0], earliest u_soft0's clock pin. eco-6: 2.945 and 0.565 ns at slow on the old extraction corners; release 1.3: 2.923 and 0.803 ns; run hub-1: 3.591 and 1.120 ns on its 7_eco | 4238472, eco-8 |
+| clk_core insertion and skew | 3.0 ns, 0.6 ns | eco-8: 2.887 and 0.521 ns at slow, 1.940 and 0.424 ns at typical, 1.389 and 0.358 ns at fast in func (SRAM offset 0.187 ns at slow), on extraction scaled as the sign-off's; latest u_matcher/entry[23].accepted[0], earliest u_soft0's clock pin. eco-6: 2.945 and 0.565 ns at slow on the old extraction corners; release 1.3: 2.923 and 0.803 ns; run hub-1: 3.590 and 1.119 ns on its final database | 4238472, eco-8 |
 | clk_adc and pclk insertion and skew | 2.7 ns, 0.5 ns | 1.502 and 0.119 ns, 1.310 and 0.101 ns at slow in func | 4238472, eco-8 |
 | Port skew and clock slew | sign-off limits | pass (sign-off clocks check) | 4238472, eco-8 |
 | Clock-tree fanout | 8 (kit) | passes (sign-off electrical check, fanout items); run eco-2's trim had left two tree buffers at 10 and 9 | 4238472, eco-8 |
@@ -76,12 +76,13 @@ record check failed on figures that moved from release 1.3's row, which
 eco-8's now replace in runs/signoff.csv. drc, LVS, routing, antenna,
 electrical, ir, power, clocks, faults and every function check pass. The
 own checks pass on scan flush, reset-x, utilization, the hold-cell share
-(pclk 7.35% against 8%) and clk_core's tree (2.887 ns and 0.521 ns at
-slow, against 3.0 and 0.6), and the view check (1.7 ps against 25 ps), and fail on the idle ratio (16.4% against 15%).
+(pclk 7.35% against 8%), clk_core's tree (2.887 ns and 0.521 ns at slow,
+against 3.0 and 0.6) and the view check (1.7 ps against 25 ps), and fail
+on the idle ratio (16.4% against 15%).
 `signoff run --release` was not run, since signoff/pending is not empty.
 
 Against eco-6, eco-8 meets hold and cuts the setup misses from 26 to 6
-(TNS -5.4 to -0.41 ns). Three changes did this:
+(TNS -5.4 to -0.41 ns), with these changes in its second repair round:
 
 - The repair on the detailed routes runs a second round on the
   extraction of the first round's routes (d80cc93). The first round timed
@@ -103,8 +104,8 @@ Liberty, which the sign-off reads; no run to GDS has used it yet. Run
 hub-1 gathered clk_core's load-enable gates at the gate hub to cut idle
 power, from an empty build folder. Its gated trees came out up to 0.6 ns
 later on the extraction than on the clock stage's estimate, clk_core
-read 3.591 ns of insertion and 1.120 ns of skew, and c1e21ed took the
-change back (runs/hub-1.rst).
+read 3.590 ns of insertion and 1.119 ns of skew at slow, the idle ratio
+16.3%, and c1e21ed took the change back (runs/hub-1.rst).
 
 Before that, run eco-6 gave every wire of over 1,000 um a repeater in the
 repair stage (149e403), balanced clk_core again on the extraction
@@ -147,17 +148,17 @@ Open items:
   reuses release 1.3's databases to 7_droute and eco-6's first repair
   round, and the platform's Liberty (743db82) and the freed FIRM cells
   (33424f3) came after it.
-- Setup: six paths from the detector's report into the matcher entries
-  miss by up to 0.156 ns. The matcher's compare and select over all 24
-  entries is fixed at one cycle by the specification, and each entry's
-  78 registers spread over the whole lower band. The worst path spreads
-  its delay over some forty gates; its largest stage is an o21ai_1 at
-  0.52 ns of slew, under the slow-driver limit. Attempts before have not
-  closed the path: repair at placement and on both kinds of routes
-  (route-9, route-12), a reworked select in the entry update (place-4),
-  entry tiles at placement (place-5), the matcher's clock branch two delay
-  cells later (release 1.0), and the repair rounds and slow-driver
-  buffers (eco-6 to eco-8).
+- Setup: six paths into the matcher miss by up to 0.156 ns, most of them
+  from the detector's report. The matcher's compare and select over all
+  24 entries is fixed at one cycle by the specification, and each
+  entry's 78 registers spread over the whole lower band. The worst path
+  spreads its delay over 47 cell stages; its largest stage is an
+  o21ai_1 at 0.52 ns of slew, under the slow-driver limit. Attempts
+  before have not closed the path: repair at placement and on both kinds
+  of routes (route-9, route-12), a reworked select in the entry update
+  (place-4), entry tiles at placement (place-5), the matcher's clock
+  branch two delay cells later (release 1.0), and the repair rounds and
+  slow-driver buffers (eco-6 to eco-8).
 - Idle ratio (16.4% against 15%): 1.56 of release 1.3's 1.73 mW of
   idle power is the clock network that no gate stops, most of it the tree
   that spans the die to reach load-enable gates placed beside their
