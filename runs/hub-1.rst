@@ -75,12 +75,14 @@ The first round read the detailed routes at -1.362 ns of setup (TNS
 -42.8 ns) and -0.185 ns of hold (release 1.3: -1.081, -35.0, -0.022), and
 removed 81 of 908 hold cells. Its first survey of clk_core's registers on
 the extraction spread them from 2.409 to 3.661 ns, median 2.604 ns
-(derated; eco-6: 2.330 to 2.969 ns). The gated trees, each from the hub
-across the die, came out up to 0.6 ns later than the clock stage's
-estimate. The trim can only delay subtrees that come early, so it raised
-the rest towards the late ones, with many delay cells on ungated leaves,
-and ended with the latest sink at 3.468 ns (eco-6: 3.080 ns). No gate
-met the slow-driver rule. The design repair put 392 repeaters on 351 nets
+(derated; eco-6: 2.330 to 2.969 ns), where the clock stage's estimate
+had put the latest register at 3.05 ns without derate. Which registers
+came latest in that survey was not listed. The trim can only drive a late
+subtree from one stage higher or delay the early ones: it moved 4
+subtrees and made 303 changes in its first pass and 48 in its second
+(eco-6: 2, 25 and 7), and left the registers from 2.671 to 3.468 ns,
+median 3.278 ns (eco-6: latest sink 3.080 ns). No gate met the
+slow-driver rule. The design repair put 392 repeaters on 351 nets
 and took setup to -1.002 ns; sizing reached -0.030 ns (TNS -0.03 ns). The
 hold cells went to 1,170, of which 779 were taken smaller (19,105.6 to
 13,903.7 um2). The antenna rounds went from 113 nets to 6 and 0.
@@ -117,22 +119,23 @@ pclk      1.301 / 0.090   0.815 / 0.051   0.551 / 0.042
 ========  ==============  ==============  ==============
 
 (insertion over skew in ns, func, extracted, no derate; eco-8: clk_core
-2.887 / 0.521 at slow). The latest sink is u_detector/hist1_word[37], in a
-gathered gate's tree, and the earliest a scan lockup.
+2.887 / 0.521 at slow). The latest sink is u_detector/hist1_word[37], in
+the capture branch behind five delay cells, and the earliest a scan
+lockup.
 
 The idle-ratio check read 16.3% (idle 1.805 mW, sustained 11.050 mW;
-eco-8: 16.4%, 1.798 mW), so the gathered gates saved no idle power net of
-the delay cells that the trim then put on the ungated leaves to match the
-late gated trees; how much each part drew was not split. The hold-area
+eco-8: 16.4%, 1.798 mW), so the gathered gates gave no idle power back.
+Idle power was not split by cell kind, so how much the trim's added cells
+drew against what the gating saved is not known. The hold-area
 check failed on pclk at 11.39% against 8% (1,179.4 um2; eco-8: 7.35%),
 with 1,410 hold cells in the block against eco-8's 930.
 
 5. Outcome
 ==========
 
-The gathered gates cost clk_core its insertion and skew, which the repair
-stage's trim cannot mend, pclk its hold-cell share, and gave no idle
-power back; c1e21ed takes them back. Gating the long
-clock wires stays the way to the idle ratio, but the trees below a gate
-at the hub need their own trunks and the clock stage's estimate of them
-has to hold on the routes; neither was tried.
+The run with the gathered gates missed clk_core's insertion and skew,
+which the repair stage's trim did not mend, and pclk's hold-cell share,
+and gave no idle power back; c1e21ed takes the change back. Whether
+gating the long clock wires can bring the idle ratio under 15% stays
+open: the trees below a gate at the hub would have to keep clk_core's
+insertion and skew on the routes, which was not tried.

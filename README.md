@@ -102,10 +102,11 @@ input pin a capacitance range that made setup 0.197 ns and shift hold
 0.036 ns pessimistic. 743db82 times every stage with the platform's
 Liberty, which the sign-off reads; no run to GDS has used it yet. Run
 hub-1 gathered clk_core's load-enable gates at the gate hub to cut idle
-power, from an empty build folder. Its gated trees came out up to 0.6 ns
-later on the extraction than on the clock stage's estimate, clk_core
-read 3.590 ns of insertion and 1.119 ns of skew at slow, the idle ratio
-16.3%, and c1e21ed took the change back (runs/hub-1.rst).
+power, from an empty build folder. On its extraction clk_core's
+registers spread up to 3.661 ns (derated) where the clock stage's
+estimate had put the latest at 3.05 ns; the final database read 3.590 ns
+of insertion and 1.119 ns of skew at slow and an idle ratio of 16.3%,
+and c1e21ed took the change back (runs/hub-1.rst).
 
 Before that, run eco-6 gave every wire of over 1,000 um a repeater in the
 repair stage (149e403), balanced clk_core again on the extraction
@@ -162,10 +163,10 @@ Open items:
 - Idle ratio (16.4% against 15%): 1.56 of release 1.3's 1.73 mW of
   idle power is the clock network that no gate stops, most of it the tree
   that spans the die to reach load-enable gates placed beside their
-  registers. Gathering those gates at the gate hub (run hub-1) broke
-  clk_core's tree and, with the trim's delay cells on the ungated leaves,
-  saved no idle power (16.3%); the trees below a gate at the hub would
-  need their own trunks and an estimate that holds on the routes.
+  registers. Gathering those gates at the gate hub (run hub-1) missed
+  clk_core's insertion and skew and saved no idle power (16.3%); idle
+  power was not split by cell there, so how the clock trim's added cells
+  weigh against the gating is not known.
 - Two mutants survive that no port shows in a legal sequence (the capture
   gate's SCE and a CORDIC hold bit), and the hold of a tick over a
   detection pass is reached by no legal input (runs/bench.rst,
