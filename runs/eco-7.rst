@@ -87,8 +87,9 @@ hold cells went from 776 to 930; the log's table for the shift repair
 shows no buffers although it fixed 142 endpoints. The downsizing took 250
 of 930 hold cells smaller (13,012.9 to 11,581.3 um2). 446 cells changed,
 and 822 nets on them and 1,910 more were routed again. Detailed routing
-left 24 violations after its seven rounds, and the antenna rounds went
-from 4 nets to 0 with the router's violations cleared.
+left 24 violations after its seven rounds; the antenna rounds routed
+again and went from 4 nets to 0, and the sign-off's routing and drc
+checks pass.
 
 The whole sign-off (`signoff run` at 6 jobs) and the own checks ran on
 its final database:
