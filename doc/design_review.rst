@@ -457,8 +457,9 @@ and eco-8 (runs/eco-7.rst).
      - one-off sessions on eco-6's final database (runs/eco-7.rst,
        section 1): the flow's way with the platform's Liberty and the new
        extraction gave the sign-off's figures; runs eco-7 and eco-8 used
-       the new extraction; no run to GDS has used the platform's Liberty
-       yet (CI's synthesis only); open
+       the new extraction; run eco-9 (slack) used both in its second
+       round, whose first timing equalled the sign-off's (-0.627 ns);
+       no run from synthesis has used the platform's Liberty yet; open
    * - D14
      - A logic gate of the kit's only size (o21ai_1) drove a buffer 130 um
        away over a route that ran round the congestion below u_hist1, 0.16

@@ -410,6 +410,15 @@ final database. DRC is the detailed router's own violation count.
      - 0
      - 0 after the repair stage
      - 1,200,800 (sign-off)
+   * - eco-9, eco-8 with the platform's Liberty, scripts run by hand
+     - 18b65d0's repair stage on eco-6's build
+     - final (sign-off slack and electrical only)
+     - -0.136 (sign-off)
+     - -0.36 (sign-off)
+     - +0.055 (sign-off)
+     - 0
+     - 0 after the repair stage
+     - not measured
    * - hub-1, load-enable gates at the gate hub, from an empty build folder
      - 9d917c9 to 33424f3 (runs/hub-1.rst)
      - final, stopped there
@@ -477,8 +486,8 @@ Records:
   stage, runs eco-1 to eco-6 on release 1.3's detailed routes, the views
   without a driving cell, and the idle power split by cell
 - eco-7.rst: the flow's timing against the sign-off's (Liberty and
-  extraction corners), the second repair round (run eco-7) and the
-  slow-driver buffers (run eco-8)
+  extraction corners), the second repair round (run eco-7), the
+  slow-driver buffers (run eco-8) and the platform's Liberty (run eco-9)
 - hub-1.rst: clk_core's load-enable gates at the gate hub, run from an
   empty build folder, and the clock tree that it cost
 - rtl_freeze.rst: the RTL freeze, the outline it gives, and the changes

@@ -1,10 +1,10 @@
 .. ===========================================================================
 .. eco-7.rst
-.. Runs eco-7 and eco-8: a second repair round
+.. Runs eco-7 to eco-9: a second repair round
 .. ===========================================================================
 
 ==========================
-Runs eco-7 and eco-8
+Runs eco-7 to eco-9
 ==========================
 
 Run eco-6 met clk_core's tree with the clock trim in the repair stage but
@@ -173,7 +173,43 @@ slew, under the rule's limit. Of the five failing paths in the
 sign-off's report, four start at the detector's report and one at
 u_host_access/time_tol[1], each into the matcher.
 
-4. What the repository's flow now is
+4. Run eco-9: the platform's Liberty
+====================================
+
+Run eco-9 ran the second round of 18b65d0, which also times the cells
+with the platform's Liberty (743db82) and frees FIRM cells before
+legalisation (33424f3), on eco-6's 7_eco again: route_spef.tcl,
+route_eco.tcl and final.tcl were run by hand at 8 threads in a copy of
+eco-6's build, then the sign-off's slack and electrical checks alone (4
+jobs). Its netlist is release 1.3's, since synthesis did not run.
+
+The round's first timing read -0.627 ns of setup (TNS -5.385 ns), -0.008
+ns of func hold and -0.100 ns of shift hold at fast, the sign-off's
+figures on eco-6's final database. It buffered one slow driver (-0.627 to
+-0.261 ns), sizing reached -0.038 ns, the hold cells went to 900 (eco-8:
+930), 293 of them taken smaller, and the stage ended at -0.031 ns and
++0.052 ns of hold in its own timing. 427 cells changed, the antenna
+rounds went from 8 nets to 0, and the router's final check was clean.
+
+====================  =====================================
+Check                 eco-9
+====================  =====================================
+slack, setup at slow  -0.136 ns, 5 of 14,519 endpoints,
+                      TNS -0.36 ns, worst
+                      u_detector/report_phase_held[0] into
+                      u_matcher/entry[11].state[1]
+slack, hold           met, +0.055 ns
+electrical            pass
+====================  =====================================
+
+Three of the five reported paths start at the detector's report and two
+at u_host_access/time_tol[1], all into the matcher. The stage's own
+timing is now the sign-off's on the routes it starts from; the 0.10 ns
+between its closing -0.031 ns and the sign-off's -0.136 ns comes from the
+changed nets, which it times on their placement estimate until they are
+routed. The other checks were not run on eco-9.
+
+5. What the repository's flow now is
 ====================================
 
 No run has taken the present flow from an empty build folder. eco-8's
@@ -182,4 +218,5 @@ eco-6's, without the slow-driver rule and with the old extraction
 corners. After eco-8 the flow also times every stage with the platform's
 Liberty (743db82), which CI's synthesis maps to 64,952 cells where release
 1.3's netlist has 64,959, and its legalisation in the repair rounds frees
-FIRM cells (33424f3, found in run hub-1).
+FIRM cells (33424f3, found in run hub-1); eco-9 ran both in its second
+round alone.

@@ -43,7 +43,7 @@ global routes or on placement parasitics.
 |---|---|---|---|
 | Sustained rate | one frame every 30,720 cycles | 12,431 cycles from a frame's last sample to the end of its detection | 5232902, test=workload |
 | Size | estimate of about 31,000 cells | 65,503 cells synthesized at MATCHER_ENTRIES = 24 (route-8, route-9, route-12 and releases 1.0 to 1.3, one netlist; 66,121 with the withdrawn table request of route-10 and route-11); the estimate corrected from the first synthesis is 65,000, mostly the matcher (about 1,000 cells an entry) and the Viterbi decoder (14,500) (runs/first_synthesis.rst). From 743db82 synthesis maps with the platform's Liberty, and CI's netlist holds 64,952 cells where release 1.3's holds 64,959 (the sign-off's synth_cells count); no run to GDS has used it yet | a0a55e3, route-12 synthesis; 743db82, CI |
-| Setup at slow, 5% OCV | no negative slack | eco-8: -0.156 ns, 6 of 14,519 endpoints, TNS -0.41 ns (sign-off), into the matcher: of the five paths in the sign-off's report, four start at the detector's report and one at u_host_access/time_tol[1]; the worst into u_matcher/entry[11].state[1]. eco-7 (second repair round alone): -0.642 ns on 14; eco-6: -0.627 ns on 26; release 1.3: -0.703 ns on 46, TNS -17.6 ns; release 1.0: -0.523 ns on 463. The registered table request of route-10 and route-11 left the detection paths at -1.434 and -1.364 ns on their global routes and was withdrawn | 4238472, eco-8 |
+| Setup at slow, 5% OCV | no negative slack | eco-8: -0.156 ns, 6 of 14,519 endpoints, TNS -0.41 ns (sign-off), into the matcher: of the five paths in the sign-off's report, four start at the detector's report and one at u_host_access/time_tol[1]; the worst into u_matcher/entry[11].state[1]. eco-9 (eco-8 with the platform's Liberty, slack and electrical checks only): -0.136 ns on 5, TNS -0.36 ns; eco-7 (second repair round alone): -0.642 ns on 14; eco-6: -0.627 ns on 26; release 1.3: -0.703 ns on 46, TNS -17.6 ns; release 1.0: -0.523 ns on 463. The registered table request of route-10 and route-11 left the detection paths at -1.434 and -1.364 ns on their global routes and was withdrawn | 4238472, eco-8 |
 | Hold, every corner and mode | no negative slack | eco-8: met, +0.054 ns (sign-off); eco-7: +0.051 ns. eco-6, without the second repair round: -0.100 ns in shift at fast on 44 APB write paths; release 1.3: +0.002 ns | 4238472, eco-8 |
 | Slew, capacitance, fanout | kit limits | eco-8: pass (sign-off electrical check); the repair stage gives every wire of over 1,000 um a repeater. Release 1.3: slew 2.752 ns against 2.507 ns at slow on three loads of one 1.9 mm net (net24162) | 4238472, eco-8 |
 | clk_core insertion and skew | 3.0 ns, 0.6 ns | eco-8: 2.887 and 0.521 ns at slow, 1.940 and 0.424 ns at typical, 1.389 and 0.358 ns at fast in func (SRAM offset 0.187 ns at slow), on extraction scaled as the sign-off's; latest u_matcher/entry[23].accepted[0], earliest u_soft0's clock pin. eco-6: 2.945 and 0.565 ns at slow on the old extraction corners; release 1.3: 2.923 and 0.803 ns; run hub-1: 3.590 and 1.119 ns on its final database | 4238472, eco-8 |
@@ -100,7 +100,10 @@ A one-off study found the rest of the gap between the flow's timing and
 the sign-off's: the kit's cell Liberty, which the flow read, gives each
 input pin a capacitance range that made setup 0.197 ns and shift hold
 0.036 ns pessimistic. 743db82 times every stage with the platform's
-Liberty, which the sign-off reads; no run to GDS has used it yet. Run
+Liberty, which the sign-off reads. Run eco-9 ran eco-8's second round
+with it: the round's first timing equalled the sign-off's on eco-6's
+routes, and its sign-off read -0.136 ns on 5 endpoints (slack and
+electrical checks only); no run from synthesis has used it yet. Run
 hub-1 gathered clk_core's load-enable gates at the gate hub to cut idle
 power, from an empty build folder. On its extraction clk_core's
 registers spread up to 3.661 ns (derated) where the clock stage's
@@ -148,7 +151,8 @@ Open items:
 - No run has taken the present flow from an empty build folder: eco-8
   reuses release 1.3's databases to 7_droute and eco-6's first repair
   round, and the platform's Liberty (743db82) and the freed FIRM cells
-  (33424f3) came after it.
+  (33424f3) came after it; run eco-9 ran them in its second repair round
+  only.
 - Setup: six paths into the matcher miss by up to 0.156 ns, most of them
   from the detector's report. The matcher's compare and select over all
   24 entries is fixed at one cycle by the specification, and each
