@@ -13,13 +13,14 @@ timing had read +0.081 ns, and kept its setup miss (-0.627 ns). The runs
 below add a second repair round on the extraction of the first round's
 routes, and take the flow's timing to the sign-off's.
 
-Both runs start from a copy of eco-6's build folder and run only the
+Each run starts from a copy of eco-6's build folder and runs only the
 second round (stage 7_eco2) on eco-6's 7_eco database, then the final
-stage. Their checkouts are release 1.3's commit with the repair-stage
-commits cherry-picked (branches trialE7 and trialE8); stages 1 to 7_eco of
-those checkouts have eco-6's scripts except the repair script and the
-extraction, so the copied 7_eco stamp was written again by hand. A clean
-checkout was not built. Detailed routing ran at its fixed 14 threads, the
+stage. The checkouts of eco-7 and eco-8 are release 1.3's commit with the
+repair-stage commits cherry-picked (branches trialE7 and trialE8); stages
+1 to 7_eco of those checkouts have eco-6's scripts except the repair
+script and the extraction, so the copied 7_eco stamp was written again by
+hand and make ran the rest. eco-9's checkout is 18b65d0, whose scripts
+were run by hand (section 4). A clean checkout was not built. Detailed routing ran at its fixed 14 threads, the
 rest at 8.
 
 1. The flow's timing against the sign-off's
