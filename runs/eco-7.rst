@@ -221,3 +221,14 @@ Liberty (743db82), which CI's synthesis maps to 64,952 cells where release
 1.3's netlist has 64,959, and its legalisation in the repair rounds frees
 FIRM cells (33424f3, found in run hub-1); eco-9 ran both in its second
 round alone.
+
+A run of 4edfdaa from an empty build folder (`make signoff`, 8 threads)
+was started at the end of this work and stopped in its repair stage. It
+synthesized 64,952 cells. Its clock stage ended at +0.003 ns of setup and
++0.076 ns of hold; its global routes read -1.674 ns (TNS -842.9 ns)
+before their repair and -0.406 ns (TNS -28.6 ns) after it, and the repair
+stage read the detailed routes at -1.299 ns (TNS -295.7 ns), against
+release 1.3's -2.282 (TNS -328.2), -0.328 (TNS -7.4) and -1.081 ns (TNS
+-35.0 ns) on the kit's Liberty. With the platform's Liberty the stages
+before the routes see less pessimistic timing and repair less; their
+margins were not revisited, and the run was not finished.

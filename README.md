@@ -152,7 +152,11 @@ Open items:
   reuses release 1.3's databases to 7_droute and eco-6's first repair
   round, and the platform's Liberty (743db82) and the freed FIRM cells
   (33424f3) came after it; run eco-9 ran them in its second repair round
-  only.
+  only. A run of 4edfdaa from an empty build folder was stopped in its
+  repair stage: with the platform's Liberty the earlier stages repaired
+  less, and its detailed routes read -1.299 ns of setup (TNS -295.7 ns)
+  where release 1.3's read -1.081 ns (TNS -35.0 ns) (runs/eco-7.rst,
+  section 5).
 - Setup: six paths into the matcher miss by up to 0.156 ns, most of them
   from the detector's report. The matcher's compare and select over all
   24 entries is fixed at one cycle by the specification, and each
