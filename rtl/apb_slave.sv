@@ -60,15 +60,14 @@ module apb_slave (
     // The address and data flops double as the held request. They load while
     // the slave is idle and the bus is selected, and hold from the access
     // phase until the next transfer, so the core reads them stable.
+    // No reset: presetn clears req at once, but the core may still take a
+    // request that its synchronizer saw before the clear reaches it, and it
+    // must then find the request's own bits. They load again only once the
+    // slave has left reset and seen the acknowledge low.
     assign capture = (state == IDLE) & psel_in;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            req_addr  <= 16'd0;
-            req_write <= 1'b0;
-            req_wdata <= 32'd0;
-            req_strb  <= 4'd0;
-        end else if (capture) begin
+    always_ff @(posedge clk) begin
+        if (capture) begin
             req_addr  <= paddr;
             req_write <= pwrite;
             req_wdata <= pwdata;
