@@ -26,7 +26,7 @@ PYTHON   := $(or $(PYTHON_EXE),python3)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place scan cts groute droute eco eco2 final gds views report ci-place ci-floorplan-check floorplan-check-selftest clean FORCE
+.PHONY: all synth floorplan place scan cts groute droute eco eco2 final gds views report ci-apb-reset ci-place ci-floorplan-check floorplan-check-selftest clean FORCE
 
 all: report
 
@@ -294,7 +294,18 @@ ci-function:
 ci-early: $(BUILD)/$(CI_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(CI_STAGE).odb --out $(SIGNOFF_OUT)/ci-early -j $(THREADS)
 
-ci: ci-function ci-place ci-early ci-floorplan-check floorplan-check-selftest own-checks-selftest
+# The reset race testbench must pass on the RTL and fail on the slave whose
+# held request cleared on presetn.
+ci-apb-reset:
+	tests/apb_reset_race/run.sh
+	@mkdir -p $(SIGNOFF_OUT)
+	@if tests/apb_reset_race/run.sh tests/cases/apb_reset_race/apb_slave_cleared.sv > $(SIGNOFF_OUT)/apb_reset_race_fault.log 2>&1; then \
+	    echo "apb_reset_race: the cleared-request fault passed"; exit 1; \
+	fi
+	@grep -m 2 'FAIL trial' $(SIGNOFF_OUT)/apb_reset_race_fault.log || { echo "apb_reset_race: the fault run failed without a failing trial"; exit 1; }
+	@echo "apb_reset_race: the cleared-request fault fails as it must"
+
+ci: ci-function ci-apb-reset ci-place ci-early ci-floorplan-check floorplan-check-selftest own-checks-selftest
 
 # Each planted fault must make the floorplan check fail with its own message.
 MUTANTS := macro_moved:u_dl1.is.not.in.column macro_turned:u_soft0.pins.face \

@@ -32,7 +32,8 @@ found in release 1.3's run and sign-off, and D10 to D12 by one-off scripts
 on its databases; each fix was tried in runs eco-1 to eco-5 on its
 detailed routes (runs/eco-6.rst). D13 and D14 were found in run eco-6's
 sign-off and by one-off sessions on its databases, and tried in runs eco-7
-and eco-8 (runs/eco-7.rst).
+and eco-8 (runs/eco-7.rst). D15 was found by tracing a presetn case cycle
+by cycle through the APB crossing with route delays inside its bound.
 
 .. list-table::
    :header-rows: 1
@@ -472,3 +473,14 @@ and eco-8 (runs/eco-7.rst).
      - run eco-8 (slack): setup from -0.642 to -0.156 ns, 14 to 6
        endpoints; the rest of the detection paths stays open (README,
        open items)
+   * - D15
+     - presetn cleared the request line and the held request at one pclk
+       edge. The core could take the request in the two core cycles before
+       the clear reached it and read held bits part cleared: a write of
+       SYNC arrived as a write of CTRL and stopped the receiver.
+     - serious
+     - The held request has no reset and loads only while the slave is
+       idle (specification 8.3).
+     - make ci-apb-reset: tests/apb_reset_race, 6,601 trials of presetn
+       at every 1 ns of a write at 12 clock phases with random route
+       delays, passes; the slave as it was before fails 283 of them

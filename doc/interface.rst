@@ -115,12 +115,15 @@ rises ends with PSLVERR. The core never performs a request that was
 answered with PSLVERR, since after its reset it waits for the request to be
 seen low before it takes a new one.
 
-While presetn is low the slave drives s_apb_pready and s_apb_pslverr low.
-A transfer started in the first pclk cycle after presetn rises waits until
-the slave has left reset and then completes normally. presetn also clears
-the core half of the handshake, so an access that the core had not yet
-started is dropped, and one that it had started completes in the core
-without an answer.
+presetn enters through a synchronizer and takes effect at the second pclk
+edge after it falls. From then until the slave has left reset, the slave
+drives s_apb_pready and s_apb_pslverr low. A transfer started in the first
+pclk cycle after presetn rises waits until the slave has left reset and
+then completes normally. presetn also clears the core half of the
+handshake, two or three core cycles after it takes effect in the slave, so
+an access that the core had not yet started is dropped, and one that it
+had started completes in the core without an answer. A request that the
+core takes before the clear reaches it is performed as the host issued it.
 
 5. Register map
 ===============

@@ -617,6 +617,7 @@ rst_adc_n     125 ns     Converter domain and both sides of the FIFO. The
                          return.
 presetn       100 ns     APB slave and the core half of the APB handshake.
                          Registers, table and SRAMs keep their contents.
+                         The held request keeps its bits (8.3).
 ============  =========  ===================================================
 
 Each minimum is four cycles of the slowest clock that the reset reaches,
@@ -634,6 +635,15 @@ synchronizer), the held address, write data and read data (qualified by
 the handshake), the FIFO overflow toggle (synchronizer) and the three
 resets. Each is bounded by set_max_delay 8.333 ns -ignore_clock_latency
 with set_false_path -hold.
+
+The held request (address, write flag, write data and strobes) has no
+reset and loads only while the slave is idle. presetn clears the request
+line at once, but the core's synchronizer may already hold it, and the core
+can take it in the two core cycles before the reset's clear reaches it. The
+core then reads the request's own bits, since a clear that reached them
+along routes of different delay would give another address or data. The
+core's read data and error have no reset for the same reason in the other
+direction.
 
 9. Physical plan
 ================
