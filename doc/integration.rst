@@ -214,7 +214,8 @@ clk_scan.
 
 Each domain has its own active-low reset. A reset is synchronized on entry
 as well as on release, so it takes effect only while its domain's clock
-runs. The minimum lengths are listed below.
+runs, at the second edge after it falls (the specification, section 8.2,
+gives each domain's edge). The minimum lengths are listed below.
 
 ============  =========  ==============================================
 Reset         Minimum    Domain
@@ -234,8 +235,9 @@ The power-up sequence is:
    has reached pclk, at most six pclk cycles after rst_core_n rises, ends
    with PSLVERR and has no effect.
 
-Samples are ignored while rst_adc_n or rst_core_n is low and in the first
-three clk_adc cycles after rst_adc_n rises. A reset of one domain alone may
+Samples are ignored while rst_adc_n or rst_core_n is in effect, from the
+edge at which it takes effect, and in the first three clk_adc cycles after
+rst_adc_n rises. A reset of one domain alone may
 come at any time and is described in the specification, section 8.2. SRAM
 contents survive every reset.
 
@@ -271,7 +273,9 @@ enters it by itself. When no sample arrives for more than 240 core cycles
 while CTRL.RUN is set, it drops the frame being collected and sets
 STATUS.PAUSED. All four branch gates then stay closed except the matcher's,
 which opens for one cycle at each frame tick so that open transmissions
-keep stepping along their hop patterns. Software need not act. When
+keep stepping along their hop patterns. An entry that closes at a tick in a
+pause is decoded and sent at once, and the capture and decoder gates open
+for it. Software need not act. When
 samples return, the block restarts at the next frame tick, withholds eight
 frames (STATUS.REFILL) and clears PAUSED.
 

@@ -54,8 +54,10 @@ In functional operation test_mode and scan_en are 0.
 A sample is taken at every rising clk_adc edge with adc_valid high. The
 converter asserts adc_valid on one cycle in 16, which gives 2.0 MS/s. A
 sample that finds the 16-word FIFO full is dropped and sets STATUS.OVERFLOW.
-Samples are ignored while rst_adc_n or rst_core_n is in effect, and a
-sample in the first three clk_adc cycles after rst_adc_n rises is ignored.
+Samples are ignored while rst_adc_n or rst_core_n is in effect, from the
+edge at which it takes effect (specification, section 8.2), and a sample in
+the first three clk_adc cycles after rst_adc_n rises is ignored. While
+STATUS.STOPPED is 1 samples are discarded, and OVERFLOW is not set.
 
 3. Stream output
 ================
@@ -63,7 +65,9 @@ sample in the first three clk_adc cycles after rst_adc_n rises is ignored.
 The stream carries one packet a decoded transmission, as the specification
 describes in section 6. m_axis_tdata, m_axis_tkeep and m_axis_tlast hold
 their values while m_axis_tvalid is high and m_axis_tready low. m_axis_tvalid
-is low while the core is in reset. Any pattern of m_axis_tready is allowed;
+is low while the core is in reset, from the fourth clk_core edge after
+rst_core_n falls (specification, section 8.2), and beats can pass until
+then. Any pattern of m_axis_tready is allowed;
 a stalled stream stops the decoder, then the combiner, and the matcher keeps
 its entries QUEUED.
 
@@ -80,7 +84,9 @@ it sees the request. A window read takes one of them to gather the word from
 the macro's column before the answer register. The pclk cycles, from the
 setup phase to the cycle in which PREADY is high, hold for every phase
 between pclk at 40 MHz and clk_core at 120 MHz. A synchronizer that resolves
-late can add one pclk cycle.
+late can add one pclk cycle, and a transfer whose setup phase follows the
+previous PREADY at once can wait one more cycle for the previous
+acknowledge to fall.
 
 =========================================  ===========  ===========
 Transfer                                   Core cycles  pclk cycles
@@ -115,15 +121,14 @@ rises ends with PSLVERR. The core never performs a request that was
 answered with PSLVERR, since after its reset it waits for the request to be
 seen low before it takes a new one.
 
-presetn enters through a synchronizer and takes effect at the second pclk
-edge after it falls. From then until the slave has left reset, the slave
-drives s_apb_pready and s_apb_pslverr low. A transfer started in the first
-pclk cycle after presetn rises waits until the slave has left reset and
-then completes normally. presetn also clears the core half of the
-handshake, two or three core cycles after it takes effect in the slave, so
-an access that the core had not yet started is dropped, and one that it
-had started completes in the core without an answer. A request that the
-core takes before the clear reaches it is performed as the host issued it.
+From the second pclk edge after presetn falls until the slave leaves reset,
+s_apb_pready and s_apb_pslverr are low. A transfer started in the first pclk
+cycle after presetn rises waits until the slave has left reset and then
+completes normally. presetn also clears the core half of the handshake, at
+the second clk_core edge after it takes effect in the slave, so an access
+that the core had not yet started is dropped, and one that it had started
+completes in the core without an answer. A request that the core takes
+before the clear reaches it is performed as the host issued it.
 
 5. Register map
 ===============
@@ -167,7 +172,8 @@ Offset  Name            Type  Reset        Fields
 0x14    MATCH           RW    0x00000042   3:0 TIME_TOL, 7:4 MISS_LIMIT
 0x18    FRAME           RW    0x00000000   15:0 frame number
 0x1C    LATENCY         RO    0x00000000   15:0 last frame, 31:16 largest;
-                        W                  a write clears the largest
+                        W                  a write with any strobe set
+                                           clears the largest
 0x20    DETECT_COUNT    RO    0x00000000   15:0 reports accepted, 31:16 refused
 0x24    TABLE_USE       RO    see fields   5:0 entries not FREE,
                                            13:8 MATCHER_ENTRIES
@@ -178,7 +184,8 @@ CTRL.RUN starts and stops the receiver (specification, section 7.2).
 CTRL.WARM is read at the start and skips the eight withheld frames.
 STATUS.STOPPED is 1 from reset until RUN is set, and again once a stop has
 completed. STATUS.PAUSED is 1 while RUN is set and the stream is paused.
-STATUS.REFILL is 1 during withheld frames. FRAME reads the current frame
+STATUS.REFILL is 1 during withheld frames. A stop ends the withheld frames
+and clears REFILL. FRAME reads the current frame
 number. LATENCY counts clk_core cycles. The counters wrap.
 
 Changes to SYNC, THRESH and MATCH take effect at the next bin or report,

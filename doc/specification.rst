@@ -316,8 +316,8 @@ done       16     fragments whose capture has ended with 32 symbols
 opener     9      bin of the report that opened the entry
 =========  =====  ==========================================================
 
-State 7 behaves as FREE, and an entry that becomes FREE changes only its
-state field. TENT and OPEN entries take fragments, WAIT and
+State 7 behaves as FREE, and an entry that the matcher makes FREE changes
+only its state field. TENT and OPEN entries take fragments, WAIT and
 DROP entries wait for their captures, QUEUED entries wait for the combiner
 and READ entries are being read by it.
 
@@ -390,7 +390,9 @@ A done report for slot 16e+f sets done[f]. An abort report clears
 accepted[f] and done[f], so the fragment counts as missing. A WAIT entry
 whose accepted and done fields are equal becomes QUEUED, or FREE if done is
 0. A DROP entry becomes FREE once accepted equals done. So an entry is
-queued only when every capture that it accepted has ended.
+queued only when every capture that it accepted has ended. A WAIT or DROP
+entry that the host writes with accepted equal to done moves on by these
+rules at the first report, done report or frame tick after the start.
 
 4.5 Queue and release
 ---------------------
@@ -502,7 +504,9 @@ the frame timer, and the first sample after that is sample 0 of frame FRAME.
 Clearing RUN asks for a stop after the frame being collected has been
 processed. The combiner then takes no new entry, and STATUS.STOPPED is set
 once the combiner and the decoder are idle. The frame timer holds while
-STOPPED is 1, and FRAME can then be written.
+STOPPED is 1, and FRAME can then be written. Setting RUN again before
+STOPPED lets the stop complete and then starts the block again at once. A
+write that leaves RUN at 1 starts nothing.
 
 A pause is a gap of more than 240 core cycles without a sample while RUN is
 set. It drops the frame being collected and sets STATUS.PAUSED, while the
@@ -602,13 +606,20 @@ synchronizer and acts there as a synchronous clear, so no flip-flop of a
 running domain changes between its clock edges. test_mode bypasses every
 reset synchronizer, so that the tester drives the resets.
 
+A reset takes effect in its own domain at the second edge of that
+domain's clock after it falls (rst_core_n at the second clk_core edge for
+the macro strobes and at the fourth for the other flip-flops), and in each
+other domain that it reaches two edges of that domain's clock after it has
+taken effect in its own. Each domain runs on until then.
+
 The effect of each reset alone is listed below.
 
 ============  =========  ===================================================
 Reset         Minimum    Effect
 ============  =========  ===================================================
 rst_core_n    125 ns     Core domain: registers to reset values, RUN = 0,
-                         table FREE, stream idle (m_axis_tvalid low). The
+                         table FREE with every field 0, stream idle
+                         (m_axis_tvalid low). The
                          FIFO is cleared on both sides. The APB slave ends
                          every transfer with PSLVERR while the core is in
                          reset, and adc_valid is ignored.
@@ -836,7 +847,9 @@ sink.
 Idle is the paused stream while the gateway transmits: adc_valid stays low,
 every clock runs, and all four gates stay closed except the matcher's for
 one cycle at each tick. Only the FIFO pointers, synchronizers, frame_ctrl,
-the frame timer and the clock tree above the gates then toggle. The idle
+the frame timer and the clock tree above the gates then toggle. An entry
+that closes at a tick in a pause is decoded and sent at once, and the
+capture and decoder gates open for it. The idle
 ratio is the standard-cell power of the testbench's idle run over that of
 its two-frame sustained run on preloaded state, both on the final netlist
 with extracted parasitics at the typical corner, and it is held to 15%.
