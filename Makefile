@@ -302,7 +302,7 @@ ci-apb-reset:
 	@if tests/apb_reset_race/run.sh tests/cases/apb_reset_race/apb_slave_cleared.sv > $(SIGNOFF_OUT)/apb_reset_race_fault.log 2>&1; then \
 	    echo "apb_reset_race: the cleared-request fault passed"; exit 1; \
 	fi
-	@grep -m 2 'FAIL trial' $(SIGNOFF_OUT)/apb_reset_race_fault.log || { echo "apb_reset_race: the fault run failed without a failing trial"; exit 1; }
+	@grep -m 2 'FAIL .* check, trial' $(SIGNOFF_OUT)/apb_reset_race_fault.log || { echo "apb_reset_race: the fault run failed without a failing trial"; exit 1; }
 	@echo "apb_reset_race: the cleared-request fault fails as it must"
 
 ci: ci-function ci-apb-reset ci-place ci-early ci-floorplan-check floorplan-check-selftest own-checks-selftest

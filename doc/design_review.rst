@@ -481,6 +481,8 @@ by cycle through the APB crossing with route delays inside its bound.
      - serious
      - The held request has no reset and loads only while the slave is
        idle (specification 8.3).
-     - make ci-apb-reset: tests/apb_reset_race, 6,601 trials of presetn
-       at every 1 ns of a write at 12 clock phases with random route
-       delays, passes; the slave as it was before fails 283 of them
+     - make ci-apb-reset: tests/apb_reset_race, 8,251 trials of presetn
+       at every 1 ns of register, window and table writes at 10 clock
+       phases with random route delays, and a monitor that the held
+       request stands still while the core holds the synchronized
+       request; passes, and the slave as it was before fails 866 trials

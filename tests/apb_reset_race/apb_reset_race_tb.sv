@@ -19,15 +19,27 @@ module apb_reset_race_tb;
     localparam int  SWEEP_NS      = 275;
     localparam int  IDLE_CYCLES   = 6;
     localparam int  APB_TIMEOUT   = 64;
-    localparam int  OFFSETS       = 12;
-    localparam int  ROUTE_DRAWS   = 2;
+    localparam int  OFFSETS       = 10;
 
     localparam logic [15:0] CTRL   = 16'h0004;
     localparam logic [15:0] SYNC   = 16'h000C;
     localparam logic [15:0] THRESH = 16'h0010;
     localparam logic [15:0] MATCH  = 16'h0014;
 
+    localparam int REGISTER_WRITE = 0;
+    localparam int WINDOW_WRITE   = 1;
+    localparam int TABLE_WRITE    = 2;
+    localparam int KINDS          = 3;
+
     integer seed = 32'h2E5E_7A11;
+
+    function automatic string kind_name(input int kind);
+        case (kind)
+            REGISTER_WRITE: return "register";
+            WINDOW_WRITE:   return "window";
+            default:        return "table";
+        endcase
+    endfunction
 
     function automatic logic [15:0] random_target();
         case ($unsigned($random(seed)) % 4)
@@ -35,6 +47,35 @@ module apb_reset_race_tb;
             1:       return SYNC;
             2:       return THRESH;
             default: return MATCH;
+        endcase
+    endfunction
+
+    // Any word and half of u_trace (0x2) to u_soft1 (0xB), paddr[1:0] random
+    function automatic logic [15:0] random_window();
+        logic [3:0]  region;
+        logic [11:0] offset;
+        region = 4'h2 + 4'($unsigned($random(seed)) % 10);
+        offset = $random(seed);
+        if (region == 4'h2) begin
+            offset[11:9] = 3'd0;
+        end else if (region == 4'h3) begin
+            offset[11] = 1'b0;
+        end
+        return {region, offset};
+    endfunction
+
+    // Any word of entries 0 to 31, word 3 included
+    function automatic logic [15:0] random_table();
+        logic [8:0] offset;
+        offset = $random(seed);
+        return {7'b0001_000, offset};
+    endfunction
+
+    function automatic logic [15:0] random_address(input int kind);
+        case (kind)
+            REGISTER_WRITE: return random_target();
+            WINDOW_WRITE:   return random_window();
+            default:        return random_table();
         endcase
     endfunction
 
@@ -202,6 +243,18 @@ module apb_reset_race_tb;
     logic [15:0] mag_thr;
     logic [3:0]  time_tol;
     logic [3:0]  miss_limit;
+    logic [9:0]  host_men;
+    logic        host_wen;
+    logic [8:0]  host_addr;
+    logic [63:0] host_din;
+    logic [63:0] host_bm;
+    logic        tbl_req;
+    logic        tbl_write;
+    logic [4:0]  tbl_entry;
+    logic [1:0]  tbl_word;
+    logic [31:0] tbl_wdata;
+    logic [3:0]  tbl_wstrb;
+    logic        tbl_ack;
 
     host_access #(.ENTRIES(32)) u_host_access (
         .clk            (clk_core),
@@ -237,12 +290,12 @@ module apb_reset_race_tb;
         .refused_count  (16'd0),
         .entries_used   (6'd0),
         .packet_count   (16'd0),
-        .host_men       (),
-        .host_wen       (),
+        .host_men       (host_men),
+        .host_wen       (host_wen),
         .host_ren       (),
-        .host_addr      (),
-        .host_din       (),
-        .host_bm        (),
+        .host_addr      (host_addr),
+        .host_din       (host_din),
+        .host_bm        (host_bm),
         .dl0_dout       (64'd0),
         .dl1_dout       (64'd0),
         .dl2_dout       (64'd0),
@@ -257,15 +310,37 @@ module apb_reset_race_tb;
         .gate_capture   (),
         .gate_matcher   (),
         .gate_decoder   (),
-        .tbl_req        (),
-        .tbl_write      (),
-        .tbl_entry      (),
-        .tbl_word       (),
-        .tbl_wdata      (),
-        .tbl_wstrb      (),
+        .tbl_req        (tbl_req),
+        .tbl_write      (tbl_write),
+        .tbl_entry      (tbl_entry),
+        .tbl_word       (tbl_word),
+        .tbl_wdata      (tbl_wdata),
+        .tbl_wstrb      (tbl_wstrb),
         .tbl_rdata      (32'd0),
-        .tbl_ack        (1'b1)
+        .tbl_ack        (tbl_ack)
     );
+
+    // ========================================================================
+    // Matcher handshake
+    // ========================================================================
+
+    // As in the matcher, the entry is accessed at the first edge that sees
+    // tbl_req, and tbl_ack follows two edges later, so an access that presetn
+    // drops in the TABLE state still waits there for the acknowledge.
+    logic table_finish;
+    logic table_start;
+
+    assign table_start = tbl_req & ~table_finish & ~tbl_ack;
+
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            table_finish <= 1'b0;
+            tbl_ack      <= 1'b0;
+        end else begin
+            table_finish <= table_start;
+            tbl_ack      <= table_finish;
+        end
+    end
 
     // ========================================================================
     // Register model
@@ -332,17 +407,125 @@ module apb_reset_race_tb;
     endfunction
 
     // ========================================================================
+    // Port model
+    // ========================================================================
+
+    // Data are kept under the mask only, since the macro and the matcher
+    // ignore the other bits.
+    typedef struct packed {
+        logic [9:0]  enable;
+        logic        write;
+        logic [8:0]  word;
+        logic [63:0] data;
+        logic [63:0] mask;
+    } macro_access_t;
+
+    typedef struct packed {
+        logic        write;
+        logic [4:0]  entry;
+        logic [1:0]  word;
+        logic [31:0] data;
+        logic [3:0]  strobe;
+    } table_access_t;
+
+    function automatic logic [63:0] lane_mask(input logic [7:0] lanes);
+        logic [63:0] mask;
+        for (int i = 0; i < 8; i++) begin
+            mask[8*i +: 8] = {8{lanes[i]}};
+        end
+        return mask;
+    endfunction
+
+    function automatic macro_access_t macro_write(input logic [15:0] address, input logic [31:0] data,
+                                                  input logic [3:0] strobe);
+        macro_access_t access;
+        logic          half;
+        access.enable = 10'd0;
+        access.write  = 1'b1;
+        case (address[15:12])
+            4'h4:    access.enable[0] = 1'b1;
+            4'h5:    access.enable[1] = 1'b1;
+            4'h6:    access.enable[2] = 1'b1;
+            4'h7:    access.enable[3] = 1'b1;
+            4'h3:    access.enable[4] = 1'b1;
+            4'h8:    access.enable[5] = 1'b1;
+            4'h9:    access.enable[6] = 1'b1;
+            4'hA:    access.enable[7] = 1'b1;
+            4'hB:    access.enable[8] = 1'b1;
+            default: access.enable[9] = 1'b1;
+        endcase
+
+        // u_fftbuf is 32 bits wide, so its words are 4 bytes apart
+        if (address[15:12] == 4'h3) begin
+            access.word = address[10:2];
+            half        = 1'b0;
+        end else begin
+            access.word = address[11:3];
+            half        = address[2];
+        end
+
+        access.mask = lane_mask(half ? {strobe, 4'd0} : {4'd0, strobe});
+        access.data = {data, data} & access.mask;
+        return access;
+    endfunction
+
+    function automatic table_access_t table_write(input logic [15:0] address, input logic [31:0] data,
+                                                  input logic [3:0] strobe);
+        table_access_t access;
+        logic [63:0]   mask;
+        mask          = lane_mask({4'd0, strobe});
+        access.write  = 1'b1;
+        access.entry  = address[8:4];
+        access.word   = address[3:2];
+        access.data   = data & mask[31:0];
+        access.strobe = strobe;
+        return access;
+    endfunction
+
+    function automatic string describe_macro(input macro_access_t access);
+        return $sformatf("enable %010b write %0d word %03h data %016h mask %016h",
+                         access.enable, access.write, access.word, access.data, access.mask);
+    endfunction
+
+    function automatic string describe_table(input table_access_t access);
+        return $sformatf("write %0d entry %0d word %0d data %08h strobe %04b",
+                         access.write, access.entry, access.word, access.data, access.strobe);
+    endfunction
+
+    // ========================================================================
     // Failures
     // ========================================================================
 
-    int    trials       = 0;
-    int    failed       = 0;
-    logic  trial_failed = 1'b0;
-    string label        = "start";
+    localparam int CHECK_REGISTER = 0;
+    localparam int CHECK_WINDOW   = 1;
+    localparam int CHECK_TABLE    = 2;
+    localparam int CHECK_HELD     = 3;
+    localparam int CHECK_ACCEPT   = 4;
+    localparam int CHECK_TRANSFER = 5;
+    localparam int CHECKS         = 6;
 
-    task automatic fail(input string message);
-        $display("apb_reset_race: FAIL %s: %s", label, message);
-        trial_failed = 1'b1;
+    function automatic string check_name(input int check);
+        case (check)
+            CHECK_REGISTER: return "register";
+            CHECK_WINDOW:   return "window";
+            CHECK_TABLE:    return "table";
+            CHECK_HELD:     return "held request";
+            CHECK_ACCEPT:   return "accept";
+            default:        return "transfer";
+        endcase
+    endfunction
+
+    int                trials       = 0;
+    int                failed       = 0;
+    int                trials_of    [KINDS];
+    int                failed_of    [KINDS];
+    int                failed_by    [CHECKS];
+    logic [CHECKS-1:0] trial_checks = '0;
+    string             label        = "start";
+
+    task automatic fail(input int check, input string message);
+        $display("apb_reset_race: FAIL %s check, %s: %s", check_name(check), label, message);
+        trial_checks[check] = 1'b1;
     endtask
 
     // ========================================================================
@@ -411,8 +594,13 @@ module apb_reset_race_tb;
     endtask
 
     // ========================================================================
-    // Trials
+    // Core side monitors
     // ========================================================================
+
+    function automatic string describe_request(input logic [REQUEST_BITS-1:0] bits);
+        return $sformatf("address %04h write %0d data %08h strobe %04b", bits[ADDR_LSB +: 16],
+                         bits[WRITE_BIT], bits[WDATA_LSB +: 32], bits[STRB_LSB +: 4]);
+    endfunction
 
     // Every request that the core takes must carry the bits of the last
     // transfer issued, whatever the outcome at the registers.
@@ -422,12 +610,69 @@ module apb_reset_race_tb;
                 || request_far[WRITE_BIT] !== issued_write
                 || request_far[WDATA_LSB +: 32] !== issued_data
                 || request_far[STRB_LSB +: 4] !== issued_strobe) begin
-                fail($sformatf("core took address %04h write %0d data %08h strobe %04b at %.3f ns",
-                               request_far[ADDR_LSB +: 16], request_far[WRITE_BIT],
-                               request_far[WDATA_LSB +: 32], request_far[STRB_LSB +: 4], $realtime));
+                fail(CHECK_ACCEPT, $sformatf("core took %s at %.3f ns", describe_request(request_far), $realtime));
             end
         end
     end
+
+    // The core may take the request at any edge from the one where it sees
+    // req until it answers or presetn's clear reaches it, so the held bits
+    // must not move at its inputs in that time. Only the first change in a
+    // trial is reported.
+    logic                    holding;
+    logic [REQUEST_BITS-1:0] held_last;
+
+    assign holding = u_host_access.req_seen & ~u_host_access.ack & ~u_host_access.apb_clear;
+
+    always @(request_far[REQ_BIT-1:0]) begin
+        if (holding === 1'b1 && !trial_checks[CHECK_HELD]) begin
+            fail(CHECK_HELD, $sformatf("held request moved from %s to %s at %.3f ns while the core held req",
+                                       describe_request(held_last), describe_request(request_far), $realtime));
+        end
+        held_last = request_far;
+    end
+
+    // Macro strobes and matcher accesses as taken at each core edge. Icarus
+    // keeps no queue of structs, so they are stored as plain vectors.
+    logic [$bits(macro_access_t)-1:0] macro_log   [$];
+    real                              macro_times [$];
+    logic [$bits(table_access_t)-1:0] table_log   [$];
+    real                              table_times [$];
+
+    always @(posedge clk_core) begin
+        if (host_men !== 10'd0) begin
+            macro_log.push_back({host_men, host_wen, host_addr, host_din & host_bm, host_bm});
+            macro_times.push_back($realtime);
+        end
+        if (table_start !== 1'b0) begin
+            table_log.push_back({tbl_write, tbl_entry, tbl_word,
+                                 tbl_wdata & {{8{tbl_wstrb[3]}}, {8{tbl_wstrb[2]}}, {8{tbl_wstrb[1]}}, {8{tbl_wstrb[0]}}},
+                                 tbl_wstrb});
+            table_times.push_back($realtime);
+        end
+    end
+
+    function automatic string macro_log_text();
+        string text;
+        text = $sformatf("%0d strobes", macro_log.size());
+        foreach (macro_log[i]) begin
+            text = {text, $sformatf(", %s at %.3f ns", describe_macro(macro_log[i]), macro_times[i])};
+        end
+        return text;
+    endfunction
+
+    function automatic string table_log_text();
+        string text;
+        text = $sformatf("%0d accesses", table_log.size());
+        foreach (table_log[i]) begin
+            text = {text, $sformatf(", %s at %.3f ns", describe_table(table_log[i]), table_times[i])};
+        end
+        return text;
+    endfunction
+
+    // ========================================================================
+    // Trials
+    // ========================================================================
 
     task automatic route_exact(input real req_ns, input real addr3_ns, input real other_ns);
         for (int i = 0; i < REQUEST_BITS; i++) begin
@@ -458,7 +703,8 @@ module apb_reset_race_tb;
         logic [31:0] read_data;
         apb_transfer(address, 1'b1, data, strobe, done, error, read_data);
         if (!done || error) begin
-            fail($sformatf("write %04h data %08h ended with done %0d PSLVERR %0d", address, data, done, error));
+            fail(CHECK_TRANSFER, $sformatf("write %04h data %08h ended with done %0d PSLVERR %0d",
+                                           address, data, done, error));
         end
         model = apply_write(model, address, data, strobe);
     endtask
@@ -469,24 +715,81 @@ module apb_reset_race_tb;
         logic [31:0] read_data;
         apb_transfer(address, 1'b0, 32'd0, 4'd0, done, error, read_data);
         if (!done || error) begin
-            fail($sformatf("read %04h ended with done %0d PSLVERR %0d", address, done, error));
+            fail(CHECK_TRANSFER, $sformatf("read %04h ended with done %0d PSLVERR %0d", address, done, error));
         end else if (read_data !== read_value(model, address)) begin
-            fail($sformatf("read %04h gave %08h, expected %08h", address, read_data, read_value(model, address)));
+            fail(CHECK_REGISTER, $sformatf("read %04h gave %08h, expected %08h",
+                                           address, read_data, read_value(model, address)));
         end
     endtask
 
     task automatic check_settings(input string step);
         repeat (2) @(posedge pclk);
         if (observed !== model) begin
-            fail($sformatf("%s: %s, expected %s", step, describe(observed), describe(model)));
+            fail(CHECK_REGISTER, $sformatf("%s: %s, expected %s", step, describe(observed), describe(model)));
             model = observed;
+        end
+    endtask
+
+    // The cut write reaches its port once or not at all, and once if PREADY
+    // answered it. The write after the release must follow it there. Neither
+    // port may see anything else.
+    task automatic check_ports(input int          kind,
+                               input logic        done,
+                               input logic [15:0] address,
+                               input logic [31:0] data,
+                               input logic [3:0]  strobe,
+                               input logic [15:0] next_address,
+                               input logic [31:0] next_data,
+                               input logic [3:0]  next_strobe);
+        macro_access_t macro_cut;
+        macro_access_t macro_next;
+        table_access_t table_cut;
+        table_access_t table_next;
+        logic          performed;
+        logic          skipped;
+
+        macro_cut  = macro_write(address, data, strobe);
+        macro_next = macro_write(next_address, next_data, next_strobe);
+        table_cut  = table_write(address, data, strobe);
+        table_next = table_write(next_address, next_data, next_strobe);
+
+        // macro port
+        performed = 1'b0;
+        skipped   = 1'b0;
+        if (kind == WINDOW_WRITE && macro_log.size() == 2) begin
+            performed = macro_log[0] === macro_cut && macro_log[1] === macro_next;
+        end else if (kind == WINDOW_WRITE && macro_log.size() == 1) begin
+            skipped = macro_log[0] === macro_next;
+        end else if (kind != WINDOW_WRITE) begin
+            skipped = macro_log.size() == 0;
+        end
+        if (!performed && !skipped) begin
+            fail(CHECK_WINDOW, $sformatf("macro port saw %s", macro_log_text()));
+        end else if (done && !performed && kind == WINDOW_WRITE) begin
+            fail(CHECK_WINDOW, $sformatf("write completed but not performed: %s", macro_log_text()));
+        end
+
+        // matcher port
+        performed = 1'b0;
+        skipped   = 1'b0;
+        if (kind == TABLE_WRITE && table_log.size() == 2) begin
+            performed = table_log[0] === table_cut && table_log[1] === table_next;
+        end else if (kind == TABLE_WRITE && table_log.size() == 1) begin
+            skipped = table_log[0] === table_next;
+        end else if (kind != TABLE_WRITE) begin
+            skipped = table_log.size() == 0;
+        end
+        if (!performed && !skipped) begin
+            fail(CHECK_TABLE, $sformatf("matcher port saw %s", table_log_text()));
+        end else if (done && !performed && kind == TABLE_WRITE) begin
+            fail(CHECK_TABLE, $sformatf("write completed but not performed: %s", table_log_text()));
         end
     endtask
 
     // One write with presetn falling fall_ns after its setup edge. The core
     // must perform the issued write or none, and the first transfer after
-    // the release must complete normally.
-    task automatic reset_trial(input real fall_ns, input logic [15:0] address,
+    // the release, a write of the same kind, must complete normally.
+    task automatic reset_trial(input real fall_ns, input int kind, input logic [15:0] address,
                                input logic [31:0] data, input logic [3:0] strobe);
         settings_t   previous;
         settings_t   written;
@@ -495,6 +798,7 @@ module apb_reset_race_tb;
         logic [31:0] read_data;
         logic [15:0] next_address;
         logic [31:0] next_data;
+        logic [3:0]  next_strobe;
         string       master;
 
         if (async_master) begin
@@ -503,14 +807,19 @@ module apb_reset_race_tb;
             master = "synchronous";
         end
         trials++;
-        trial_failed = 1'b0;
-        label = $sformatf("trial %0d (clk_core offset %.3f ns, presetn %.0f ns after setup, %s master reset, write %04h data %08h strobe %04b, req route %.3f ns, reset route %.3f ns)",
-                          trials, core_offset, fall_ns, master, address, data, strobe,
+        trials_of[kind]++;
+        trial_checks = '0;
+        label = $sformatf("trial %0d (%s write %04h data %08h strobe %04b, clk_core offset %.3f ns, presetn %.0f ns after setup, %s master reset, req route %.3f ns, reset route %.3f ns)",
+                          trials, kind_name(kind), address, data, strobe, core_offset, fall_ns, master,
                           request_delay[REQ_BIT], reset_delay);
 
         repeat (IDLE_CYCLES) @(posedge pclk);
         previous = observed;
         written  = apply_write(previous, address, data, strobe);
+        macro_log.delete();
+        macro_times.delete();
+        table_log.delete();
+        table_times.delete();
 
         fork
             apb_transfer(address, 1'b1, data, strobe, done, error, read_data);
@@ -523,24 +832,37 @@ module apb_reset_race_tb;
         join
 
         if (observed !== previous && observed !== written) begin
-            fail($sformatf("core performed neither the write nor none: %s, before %s, write gives %s",
-                           describe(observed), describe(previous), describe(written)));
-        end else if (done && error) begin
-            fail("PSLVERR before presetn");
+            fail(CHECK_REGISTER, $sformatf("core performed neither the write nor none: %s, before %s, write gives %s",
+                                           describe(observed), describe(previous), describe(written)));
         end else if (done && observed !== written) begin
-            fail($sformatf("write completed but not performed: %s, write gives %s",
-                           describe(observed), describe(written)));
+            fail(CHECK_REGISTER, $sformatf("write completed but not performed: %s, write gives %s",
+                                           describe(observed), describe(written)));
+        end
+        if (done && error) begin
+            fail(CHECK_TRANSFER, "PSLVERR before presetn");
         end
         model = observed;
 
-        // first transfer after the release, then read back
-        next_address = random_target();
+        // first transfer after the release
+        next_address = random_address(kind);
         next_data    = $random(seed);
-        normal_write(next_address, next_data, 4'b1111);
-        read_back(next_address);
+        if (kind == REGISTER_WRITE) begin
+            next_strobe = 4'b1111;
+            normal_write(next_address, next_data, next_strobe);
+            read_back(next_address);
+        end else begin
+            next_strobe = $random(seed);
+            normal_write(next_address, next_data, next_strobe);
+        end
         check_settings("after release");
-        if (trial_failed) begin
+        check_ports(kind, done, address, data, strobe, next_address, next_data, next_strobe);
+
+        if (trial_checks != '0) begin
             failed++;
+            failed_of[kind]++;
+            for (int i = 0; i < CHECKS; i++) begin
+                failed_by[i] += trial_checks[i];
+            end
         end
     endtask
 
@@ -549,6 +871,7 @@ module apb_reset_race_tb;
     // ========================================================================
 
     initial begin
+        int          order [KINDS];
         logic [15:0] address;
         logic [31:0] data;
         logic [3:0]  strobe;
@@ -576,24 +899,36 @@ module apb_reset_race_tb;
         repeat (IDLE_CYCLES) @(posedge pclk);
         normal_write(CTRL, 32'h0000_0001, 4'b1111);
         check_settings("RUN set");
-        reset_trial(60.0, SYNC, 32'h1234_5678, 4'b1111);
+        if (trial_checks != '0) begin
+            $fatal(1, "apb_reset_race: setup failed");
+        end
+        reset_trial(60.0, REGISTER_WRITE, SYNC, 32'h1234_5678, 4'b1111);
 
-        // sweep
+        // sweep, each kind once per point in random order
         for (int k = 0; k < OFFSETS; k++) begin
             core_offset = CORE_PERIOD * (k + 0.5) / OFFSETS;
             for (int fall = 0; fall < SWEEP_NS; fall++) begin
-                for (int draw = 0; draw < ROUTE_DRAWS; draw++) begin
+                order[0] = $unsigned($random(seed)) % KINDS;
+                order[1] = (order[0] + 1 + $unsigned($random(seed)) % 2) % KINDS;
+                order[2] = KINDS - order[0] - order[1];
+                for (int draw = 0; draw < KINDS; draw++) begin
                     route_random();
                     async_master = $random(seed);
-                    address      = random_target();
+                    address      = random_address(order[draw]);
                     data         = $random(seed);
                     strobe       = $random(seed);
-                    reset_trial(fall, address, data, strobe);
+                    reset_trial(fall, order[draw], address, data, strobe);
                 end
             end
         end
 
-        if (failed != 0 || trial_failed) begin
+        if (failed != 0 || trial_checks != '0) begin
+            $display("apb_reset_race: failed trials by write: register %0d of %0d, window %0d of %0d, table %0d of %0d",
+                     failed_of[REGISTER_WRITE], trials_of[REGISTER_WRITE], failed_of[WINDOW_WRITE],
+                     trials_of[WINDOW_WRITE], failed_of[TABLE_WRITE], trials_of[TABLE_WRITE]);
+            $display("apb_reset_race: failed trials by check: register %0d, window %0d, table %0d, held request %0d, accept %0d, transfer %0d",
+                     failed_by[CHECK_REGISTER], failed_by[CHECK_WINDOW], failed_by[CHECK_TABLE],
+                     failed_by[CHECK_HELD], failed_by[CHECK_ACCEPT], failed_by[CHECK_TRANSFER]);
             $fatal(1, "apb_reset_race: %0d of %0d trials failed", failed, trials);
         end
         $display("apb_reset_race: %0d trials passed", trials);

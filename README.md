@@ -190,9 +190,10 @@ Open items:
 
 The test command, which CI runs, is `make ci`. It runs the sign-off's
 function checks (lock, design, bench, coverage, mutants), runs the APB
-reset race testbench (tests/apb_reset_race: presetn at every 1 ns of a
-write, with route delays inside the crossing's bound) and requires that it
-fails on the slave whose held request cleared on presetn, takes the design
+reset race testbench (tests/apb_reset_race: presetn at every 1 ns of
+register, window and table writes, with route delays inside the crossing's
+bound) and requires that it fails on the slave whose held request cleared
+on presetn, takes the design
 through placement and scan stitching with the constraint, layout and
 floorplan checks, runs `signoff run --early` on the scan database, and
 runs the planted faults of the floorplan and scan check and of the own
