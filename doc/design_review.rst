@@ -460,7 +460,8 @@ by cycle through the APB crossing with route delays inside its bound.
        extraction gave the sign-off's figures; runs eco-7 and eco-8 used
        the new extraction; run eco-9 (slack) used both in its second
        round, whose first timing equalled the sign-off's (-0.627 ns);
-       no run from synthesis has used the platform's Liberty yet; open
+       release 1.4 used the platform's Liberty from synthesis and was
+       stopped before its final stage (runs/release-1.4.rst); open
    * - D14
      - A logic gate of the kit's only size (o21ai_1) drove a buffer 130 um
        away over a route that ran round the congestion below u_hist1, 0.16

@@ -382,8 +382,9 @@ Every figure in this section is from the final database of run eco-8
 (4238472's second repair round on eco-6's repaired routes, which start
 from release 1.3's detailed routes, then the final stage, the views and a
 whole sign-off), the latest run with a final database, views and a whole
-sign-off. The tables are
-written by scripts/integration_figures.py from that run's build, the sign-off's
+sign-off. Its RTL is that before e4544d0, whose APB slave cleared the held
+request on presetn; the present RTL has not yet been taken through the
+views and a whole sign-off. The tables are written by scripts/integration_figures.py from that run's build, the sign-off's
 report and the output of the clock-tree check and the view check. The
 figures are replaced after each such run, and no other section holds a
 measured figure.

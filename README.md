@@ -21,29 +21,36 @@ the north-east, beside the turned traceback memory.
 ## Targets and results
 
 The targets of the specification and the figures measured so far are
-listed below, each with the commit and run that gave it. Run eco-8
-(runs/eco-7.rst, 4238472's repair stage) is the latest measured state: a
-second repair round on the extraction of run eco-6's repaired routes,
-then the final stage, the GDS, the views, the whole sign-off and the own
-checks. Its databases up to 7_droute are release 1.3's and its first
-repair round is eco-6's (runs/eco-6.rst, 361efb2), on a copy of their
-build folders; no clean checkout was built. Release 1.3
-(runs/release-1.3.rst, 14954bd) is the latest run to GDS and sign-off
-from an empty build folder. Run hub-1 (runs/hub-1.rst) took the
-load-enable gates to the gate hub from an empty build folder and was
-stopped after the final stage when its clock tree failed. The RTL and
-netlist of every run named here are those of releases 1.0 to 1.3,
-route-12 and route-9 (runs/route-12.rst); the registered table request
-of runs route-10 and route-11 was withdrawn (runs/route-11.rst).
-Releases 1.0 (da70908), 1.1 (e998f27) and 1.2 (8cbd71b) are superseded.
-Sign-off figures are extracted; figures marked as estimates are on the
-global routes or on placement parasitics.
+listed below, each with the commit and run that gave it. Every sign-off
+and own-check figure in the table is of the RTL before e4544d0, in which
+presetn cleared the APB slave's held request (design review D15); the
+present RTL differs from it only in the reset of those 53 flip-flops.
+Release 1.4 (runs/release-1.4.rst), `make signoff` on a clean checkout of
+e4544d0 with an empty build folder, is the first run of the present RTL;
+it was stopped in its second repair round, before the final stage, so it
+has no sign-off figure yet, and its figures below are the flow's own. Run
+eco-8 (runs/eco-7.rst, 4238472's repair stage) is the latest measured
+state: a second repair round on the extraction of run eco-6's repaired
+routes, then the final stage, the GDS, the views, the whole sign-off and
+the own checks. Its databases up to 7_droute are release 1.3's and its
+first repair round is eco-6's (runs/eco-6.rst, 361efb2), on a copy of
+their build folders; no clean checkout was built. Release 1.3
+(runs/release-1.3.rst, 14954bd) is the latest run to GDS and sign-off from
+an empty build folder. Run hub-1 (runs/hub-1.rst) took the load-enable
+gates to the gate hub from an empty build folder and was stopped after the
+final stage when its clock tree failed. The RTL and netlist of every other
+run named here are those of releases 1.0 to 1.3, route-12 and route-9
+(runs/route-12.rst); the registered table request of runs route-10 and
+route-11 was withdrawn (runs/route-11.rst). Releases 1.0 (da70908), 1.1
+(e998f27) and 1.2 (8cbd71b) are superseded. Sign-off figures are
+extracted; figures marked as estimates are on the global routes or on
+placement parasitics.
 
 | Target | Specification | Measured | Commit and run |
 |---|---|---|---|
 | Sustained rate | one frame every 30,720 cycles | 12,431 cycles from a frame's last sample to the end of its detection | 5232902, test=workload |
 | Size | estimate of about 31,000 cells | 65,503 cells synthesized at MATCHER_ENTRIES = 24 (route-8, route-9, route-12 and releases 1.0 to 1.3, one netlist; 66,121 with the withdrawn table request of route-10 and route-11); the estimate corrected from the first synthesis is 65,000, mostly the matcher (about 1,000 cells an entry) and the Viterbi decoder (14,500) (runs/first_synthesis.rst). From 743db82 synthesis maps with the platform's Liberty, and CI's netlist holds 64,952 cells where release 1.3's holds 64,959 (the sign-off's synth_cells count); no run to GDS has used it yet | a0a55e3, route-12 synthesis; 743db82, CI |
-| Setup at slow, 5% OCV | no negative slack | eco-8: -0.156 ns, 6 of 14,519 endpoints, TNS -0.41 ns (sign-off), into the matcher: of the five paths in the sign-off's report, four start at the detector's report and one at u_host_access/time_tol[1]; the worst into u_matcher/entry[11].state[1]. eco-9 (eco-8 with the platform's Liberty, slack and electrical checks only): -0.136 ns on 5, TNS -0.36 ns; eco-7 (second repair round alone): -0.642 ns on 14; eco-6: -0.627 ns on 26; release 1.3: -0.703 ns on 46, TNS -17.6 ns; release 1.0: -0.523 ns on 463. The registered table request of route-10 and route-11 left the detection paths at -1.434 and -1.364 ns on their global routes and was withdrawn | 4238472, eco-8 |
+| Setup at slow, 5% OCV | no negative slack | release 1.4 (e4544d0, the flow's own timing, stopped in its second repair round): -0.567 ns, TNS -18.0 ns after that round's repair; on the first round's extraction 222 endpoints, 214 in the matcher, 7 in u_apb_slave (the APB scan leg, -0.309 ns) and one in u_detector. eco-8: -0.156 ns, 6 of 14,519 endpoints, TNS -0.41 ns (sign-off), into the matcher: of the five paths in the sign-off's report, four start at the detector's report and one at u_host_access/time_tol[1]; the worst into u_matcher/entry[11].state[1]. eco-9 (eco-8 with the platform's Liberty, slack and electrical checks only): -0.136 ns on 5, TNS -0.36 ns; eco-7 (second repair round alone): -0.642 ns on 14; eco-6: -0.627 ns on 26; release 1.3: -0.703 ns on 46, TNS -17.6 ns; release 1.0: -0.523 ns on 463. The registered table request of route-10 and route-11 left the detection paths at -1.434 and -1.364 ns on their global routes and was withdrawn | 4238472, eco-8 |
 | Hold, every corner and mode | no negative slack | eco-8: met, +0.054 ns (sign-off); eco-7: +0.051 ns. eco-6, without the second repair round: -0.100 ns in shift at fast on 44 APB write paths; release 1.3: +0.002 ns | 4238472, eco-8 |
 | Slew, capacitance, fanout | kit limits | eco-8: pass (sign-off electrical check); the repair stage gives every wire of over 1,000 um a repeater. Release 1.3: slew 2.752 ns against 2.507 ns at slow on three loads of one 1.9 mm net (net24162) | 4238472, eco-8 |
 | clk_core insertion and skew | 3.0 ns, 0.6 ns | eco-8: 2.887 and 0.521 ns at slow, 1.940 and 0.424 ns at typical, 1.389 and 0.358 ns at fast in func (SRAM offset 0.187 ns at slow), on extraction scaled as the sign-off's; latest u_matcher/entry[23].accepted[0], earliest u_soft0's clock pin. eco-6: 2.945 and 0.565 ns at slow on the old extraction corners; release 1.3: 2.923 and 0.803 ns; run hub-1: 3.590 and 1.119 ns on its final database | 4238472, eco-8 |
@@ -59,15 +66,30 @@ global routes or on placement parasitics.
 | Static IR drop | 3% per rail | 1.102 mV (0.092%) at worst (sign-off ir check, static, supplies over the TopMetal1 pins) | 4238472, eco-8 |
 | Antennas | sign-off limits | none over the ratio (sign-off antenna check); the second repair round's diode rounds went from 7 nets to 0 | 4238472, eco-8 |
 | DRC and LVS | clean | drc no error, without the kit's extra rules; sign-off routing check passes; LVS finds no short and no open. Release 1.0's one LVS short was two facing Via1 cuts of different nets at the minimum spacing, which the kit's Magic reading joins; the repair stage routes such pairs again | 4238472, eco-8 |
-| Testbench | every run passes | 16 of 16 on RTL; gatesim 20 of 20 on the synthesized and final netlists (sign-off) | 4238472, eco-8 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 in control (sign-off mutants check) | 4238472, eco-8 |
-| Coverage | 90% of lines and branches | 99.72%, 99.03% (sign-off coverage check) | 4238472, eco-8 |
+| Testbench | every run passes | 16 of 16 on e4544d0's RTL (CI), and the APB reset race testbench (tests/apb_reset_race) passes; eco-8: gatesim 20 of 20 on the synthesized and final netlists (sign-off) | e4544d0 and e13b319, CI; 4238472, eco-8 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 in control (sign-off mutants check) | e4544d0, CI |
+| Coverage | 90% of lines and branches | 99.72%, 99.03% (sign-off coverage check) | e4544d0, CI |
 | Timing views | within 25 ps of the block (integration notes, 10.2) | eco-8: 1.2 ps in func and 1.7 ps in shift at slow, every mode and corner within 1.7 ps; release 1.3: 25.3 ps at slow | 4238472, eco-8 |
 
 ## Status
 
-The design is not signed off. Run eco-8 (runs/eco-7.rst) is the latest
-measured state: a second repair round with the slow-driver buffers on the
+The design is not signed off. The APB slave's held request has no reset
+since e4544d0, so that presetn cannot change it under a request that the
+core takes (design review D15, specification 8.3); the APB reset race
+testbench in CI fails on the slave as it was and passes on the present
+one. Release 1.4 (runs/release-1.4.rst) is the run of that RTL from an
+empty build folder. It ran from synthesis through detailed routing and the
+first repair round, and was stopped in the second, before the final stage.
+The flow's own timing, which equalled the sign- off's on the same routes
+in run eco-9, read setup -0.746 ns (TNS -40.6 ns) on the first round's
+extraction and -0.567 ns (TNS -18.0 ns) after the second round's repair,
+with hold met, against eco-8's sign-off figure of -0.156 ns. Beside the
+matcher paths, seven endpoints of u_apb_slave fail on the first round's
+extraction, the worst the scan leg from the decoder branch into the APB
+domain, which now enters at req_strb[1]'s SCD (-0.309 ns).
+
+Run eco-8 (runs/eco-7.rst), on the RTL before e4544d0, is the latest
+whole sign-off: a second repair round with the slow-driver buffers on the
 extraction of run eco-6's repaired routes, then the final stage, the GDS,
 the views, the whole sign-off and the own checks. Its sign-off reads
 SIGNOFF FAIL with 29 checks passed: the slack check stays open on setup
@@ -148,43 +170,39 @@ and hold cells taken smaller where the margin allows.
 
 Open items:
 
-- No run has taken the present flow from an empty build folder: eco-8
-  reuses release 1.3's databases to 7_droute and eco-6's first repair
-  round, and the platform's Liberty (743db82) and the freed FIRM cells
-  (33424f3) came after it; run eco-9 ran them in its second repair round
-  only. A run of 4edfdaa from an empty build folder was stopped in its
-  repair stage: with the platform's Liberty the earlier stages repaired
-  less, and its detailed routes read -1.299 ns of setup (TNS -295.7 ns)
-  where release 1.3's read -1.081 ns (TNS -35.0 ns) (runs/eco-7.rst,
-  section 5).
-- Setup: six paths into the matcher miss by up to 0.156 ns, most of them
-  from the detector's report. The matcher's compare and select over all
-  24 entries is fixed at one cycle by the specification, and each
-  entry's 78 registers spread over the whole lower band. The worst path
-  spreads its delay over 47 cell stages; its largest stage is an
-  o21ai_1 at 0.52 ns of slew, under the slow-driver limit. Attempts
-  before have not closed the path: repair at placement and on both kinds
-  of routes (route-9, route-12), a reworked select in the entry update
-  (place-4), entry tiles at placement (place-5), the matcher's clock
-  branch two delay cells later (release 1.0), and the repair rounds and
-  slow-driver buffers (eco-6 to eco-8).
-- Idle ratio (16.4% against 15%): 1.56 of release 1.3's 1.73 mW of
-  idle power is the clock network that no gate stops, most of it the tree
-  that spans the die to reach load-enable gates placed beside their
+- The present RTL has no whole sign-off and no own checks on a layout:
+  release 1.4 was stopped in its second repair round
+  (runs/release-1.4.rst). On the flow's own timing it ends the second
+  round's repair at setup -0.567 ns (TNS -18.0 ns), with the matcher paths
+  and the APB scan leg failing. The present flow's earlier stages start
+  the repair rounds well behind eco-8's: its detailed routes read -1.352
+  ns (TNS -173.2 ns), where release 1.3's read -1.081 ns (TNS -35.0 ns). -
+  Setup: six paths into the matcher miss by up to 0.156 ns, most of them
+  from the detector's report. The matcher's compare and select over all 24
+  entries is fixed at one cycle by the specification, and each entry's 78
+  registers spread over the whole lower band. The worst path spreads its
+  delay over 47 cell stages; its largest stage is an o21ai_1 at 0.52 ns of
+  slew, under the slow-driver limit. Attempts before have not closed the
+  path: repair at placement and on both kinds of routes (route-9,
+  route-12), a reworked select in the entry update (place-4), entry tiles
+  at placement (place-5), the matcher's clock branch two delay cells later
+  (release 1.0), and the repair rounds and slow-driver buffers (eco-6 to
+  eco-8). - Idle ratio (16.4% against 15%): 1.56 of release 1.3's 1.73 mW
+  of idle power is the clock network that no gate stops, most of it the
+  tree that spans the die to reach load-enable gates placed beside their
   registers. Gathering those gates at the gate hub (run hub-1) missed
   clk_core's insertion and skew and saved no idle power (16.3%); idle
   power was not split by cell there, so how the clock trim's added cells
-  weigh against the gating is not known.
-- Two mutants survive that no port shows in a legal sequence (the capture
-  gate's SCE and a CORDIC hold bit), and the hold of a tick over a
-  detection pass is reached by no legal input (runs/bench.rst,
-  specification 4.3).
-- The design review's R4 pause of ten hop slots is run as a 16-frame
-  pause, since the full length takes over ten minutes of simulation.
-- The views' earliest clock-to-output is later than the block's, which the
-  view check reports without judging (doc/integration.rst, section 11).
-- The interface constraints and the LEF abstract were compared with the
-  block only on run route-6's views (doc/integration.rst, section 10.3).
+  weigh against the gating is not known. - Two mutants survive that no
+  port shows in a legal sequence (the capture gate's SCE and a CORDIC hold
+  bit), and the hold of a tick over a detection pass is reached by no
+  legal input (runs/bench.rst, specification 4.3). - The design review's
+  R4 pause of ten hop slots is run as a 16-frame pause, since the full
+  length takes over ten minutes of simulation. - The views' earliest
+  clock-to-output is later than the block's, which the view check reports
+  without judging (doc/integration.rst, section 11). - The interface
+  constraints and the LEF abstract were compared with the block only on
+  run route-6's views (doc/integration.rst, section 10.3).
 
 ## Use
 
