@@ -15,10 +15,10 @@ the detailed routes runs in two rounds with buffers on slow drivers, and
 FIRM cells are freed before legalisation. It was built by `make signoff` at
 8 threads (detailed routing at its fixed 14) in a clean checkout of e4544d0
 with an empty build folder, in one invocation that started at 20:04 UTC and
-was stopped in the second repair round, since no time was left for the
-final stage and the sign-off. Commits after e4544d0 change tests, the
-Makefile's CI targets and documents only, so the flow's inputs at main are
-those of the run.
+was stopped at 01:28 UTC in the second repair round, since no time was left
+for the final stage and the sign-off. Commits after e4544d0 change tests,
+the Makefile's CI targets and documents only, so the flow's inputs at main
+are those of the run.
 
 A clean-clone CI ran beside it twice (aba32da and e13b319, both `ci: 7
 passed`), the second under nice; stages 3_place and 5_cts took about
@@ -107,19 +107,19 @@ repair stage had left none. The stage took 6,840 s, against 2,756 s in
 release 1.3; its four antenna rounds, each of which routes again in
 detail, ran from about 23:50 to 00:29 UTC.
 
-The second round (7_eco2) read the first round's routes on their
-extraction at setup -0.746 ns, TNS -40.6 ns and hold -0.038 ns, where
-run eco-8's second round had read -0.627 ns, TNS -5.4 ns and hold
--0.100 ns on eco-6's. The slow-driver rule again found no gate to buffer,
-and the wire repair before it moved setup to -0.772 ns, TNS -62.4 ns (360
-endpoints). Sizing and pin swaps took it to -0.546 ns with 168 endpoints
-left, hold repair inserted 16 cells, and after the repair in shift func
-read -0.567 ns, TNS -18.0 ns, hold +0.080 ns, on the flow's view (changed
-nets on the placement estimate). The worst endpoint was
-u_matcher/refused_count[4]. The round had changed 606 cells, whose
-1,157 nets the global router routed again, and was in its detailed
-routing of them (about 6,700 violations at 80% of the first pass) when
-the run was stopped.
+The second round (7_eco2) read the first round's routes on their extraction
+at setup -0.746 ns, TNS -40.6 ns and hold -0.038 ns, where run eco-8's
+second round had read -0.627 ns, TNS -5.4 ns and hold -0.100 ns on eco-6's.
+The slow-driver rule again found no gate to buffer, and the wire repair
+before it moved setup to -0.772 ns, TNS -62.4 ns (360 endpoints). Sizing
+and pin swaps took it to -0.546 ns with 168 endpoints left, hold repair
+inserted 16 cells, and after the repair in shift func read -0.567 ns, TNS
+-18.0 ns, hold +0.080 ns, on the flow's view (changed nets on the placement
+estimate). The worst endpoint was u_matcher/refused_count[4]. The round had
+changed 606 cells, whose 1,157 nets the global router routed again, and its
+detailed routing of them had come down from 9,999 violations after the
+first pass to 81 after the fourth when the run was stopped at 01:28 UTC,
+before the round's antenna check.
 
 3. Sign-off
 ===========
