@@ -26,7 +26,7 @@ PYTHON   := $(or $(PYTHON_EXE),python3)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place scan cts groute droute eco eco2 final gds views report ci-apb-reset ci-place ci-floorplan-check floorplan-check-selftest clean FORCE
+.PHONY: all synth floorplan place scan cts groute droute eco eco2 fix final gds views report ci-apb-reset ci-place ci-floorplan-check floorplan-check-selftest clean FORCE
 
 all: report
 
@@ -48,7 +48,10 @@ DROUTE_INPUTS    := $(BUILD)/6_groute.odb flow/lib/droute.tcl $(BLOCK_DIR)/route
 ECO_SCRIPTS      := flow/lib/route_spef.tcl flow/lib/extraction.tcl $(BLOCK_DIR)/extraction.tcl flow/lib/route_eco.tcl flow/lib/guides.tcl flow/lib/balance.tcl flow/lib/clock_trim.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/droute.tcl $(BLOCK_DIR)/eco.tcl $(COMMON) $(SDC)
 ECO_INPUTS       := $(BUILD)/7_droute.odb $(ECO_SCRIPTS)
 ECO2_INPUTS      := $(BUILD)/7_eco.odb $(ECO_SCRIPTS)
-FINAL_INPUTS     := $(BUILD)/7_eco2.odb flow/lib/final.tcl flow/lib/extraction.tcl $(BLOCK_DIR)/extraction.tcl $(BLOCK_DIR)/route.tcl $(COMMON)
+FIX_INPUTS       := $(BUILD)/7_eco2.odb flow/lib/route_spef.tcl flow/lib/extraction.tcl $(BLOCK_DIR)/extraction.tcl \
+                    flow/lib/route_fix.tcl flow/lib/route_checks.tcl flow/lib/guides.tcl $(BLOCK_DIR)/route.tcl \
+                    $(BLOCK_DIR)/droute.tcl $(BLOCK_DIR)/eco.tcl $(COMMON) $(SDC)
+FINAL_INPUTS     := $(BUILD)/7_fix.odb flow/lib/final.tcl flow/lib/extraction.tcl $(BLOCK_DIR)/extraction.tcl $(BLOCK_DIR)/route.tcl $(COMMON)
 GDS_INPUTS       := $(BUILD)/8_final.odb flow/lib/def2gds.py
 REPORT_INPUTS    := $(BUILD)/3_place.odb flow/lib/report.tcl flow/lib/layout_image.py flow/lib/pin_access.tcl $(COMMON) $(SDC)
 
@@ -83,6 +86,7 @@ groute:    $(BUILD)/6_groute.odb
 droute:    $(BUILD)/7_droute.odb
 eco:       $(BUILD)/7_eco.odb
 eco2:      $(BUILD)/7_eco2.odb
+fix:       $(BUILD)/7_fix.odb
 final:     $(BUILD)/8_final.odb
 gds:       $(BUILD)/8_final.gds
 report:    $(REPORTS)/3_place.png
@@ -153,6 +157,16 @@ $(STAMPS)/7_eco2: $(ECO2_INPUTS) FORCE
 $(BUILD)/7_eco2.odb: $(STAMPS)/7_eco2
 	$(call run,7_eco2_spef,SPEF_STAGE=7_eco $(OPENROAD) flow/lib/route_spef.tcl)
 	$(call run,7_eco2,ECO_ROUND=2 $(OPENROAD) flow/lib/route_eco.tcl)
+
+# Slew, capacitance and fanout on the extraction of the second round's
+# routes, which the rounds time on the placement estimate for the nets
+# that they change, and the router's last markers routed again
+$(STAMPS)/7_fix: $(FIX_INPUTS) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD)/7_fix.odb: $(STAMPS)/7_fix
+	$(call run,7_fix_spef,SPEF_STAGE=7_eco2 $(OPENROAD) flow/lib/route_spef.tcl)
+	$(call run,7_fix,$(OPENROAD) flow/lib/route_fix.tcl)
 
 $(STAMPS)/8_final: $(FINAL_INPUTS) FORCE
 	$(call stamp,openroad -version)

@@ -762,6 +762,13 @@ the extraction of the detailed routes and times what it adds or changes,
 the clock trim's cells among them (9.4), on the placement estimate. The
 second works on the extraction of the first round's routes and repairs
 again what they left, without removing hold cells or trimming the tree.
+Both time the nets that they add or change on the placement estimate,
+which can fall short of an electrical limit once those nets are routed
+and extracted. A last step therefore reads the second round's routes on
+their own extraction, repairs slew, capacitance and fanout there in both
+modes, and routes again only the nets of the cells that it changes and
+the nets that the router's last check still marks, with the same antenna
+and via-cut rounds.
 Each extraction scales the nominal wires as the sign-off does:
 capacitance by 1.12 at slow and 0.88 at fast, resistance unscaled. Every
 stage times the cells with the Liberty that the sign-off reads, the

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(BLOCK_DIR)/route.tcl
 source $::env(FLOW_DIR)/lib/extraction.tcl
 
-read_stage 7_eco2
+read_stage 7_fix
 
 # ============================================================================
 # Fill
