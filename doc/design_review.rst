@@ -33,7 +33,8 @@ on its databases; each fix was tried in runs eco-1 to eco-5 on its
 detailed routes (runs/eco-6.rst). D13 and D14 were found in run eco-6's
 sign-off and by one-off sessions on its databases, and tried in runs eco-7
 and eco-8 (runs/eco-7.rst). D15 was found by tracing a presetn case cycle
-by cycle through the APB crossing with route delays inside its bound.
+by cycle through the APB crossing with route delays inside its bound, and
+D16 in release 1.4's first sign-off (runs/release-1.4.rst).
 
 .. list-table::
    :header-rows: 1
@@ -460,8 +461,10 @@ by cycle through the APB crossing with route delays inside its bound.
        extraction gave the sign-off's figures; runs eco-7 and eco-8 used
        the new extraction; run eco-9 (slack) used both in its second
        round, whose first timing equalled the sign-off's (-0.627 ns);
-       release 1.4 used the platform's Liberty from synthesis and was
-       stopped before its final stage (runs/release-1.4.rst); open
+       release 1.4 used the platform's Liberty from synthesis, and its
+       7_fix stage's timing on the second round's extraction equalled the
+       sign-off's on the final database of those routes (-0.803 ns, TNS
+       -37.05 ns; runs/release-1.4.rst); closed
    * - D14
      - A logic gate of the kit's only size (o21ai_1) drove a buffer 130 um
        away over a route that ran round the congestion below u_hist1, 0.16
@@ -487,3 +490,16 @@ by cycle through the APB crossing with route delays inside its bound.
        phases with random route delays, and a monitor that the held
        request stands still while the core holds the synchronized
        request; passes, and the slave as it was before fails 866 trials
+   * - D16
+     - The repair rounds time the nets that they add or change on the
+       placement estimate. In release 1.4 a fanout buffer that the second
+       round added (sg13g2_buf_1) drove 303.3 fF on the extraction,
+       against its 300 fF limit, since its net carries antenna diodes,
+       which count as capacitance; the sign-off's electrical check failed
+       on it in both modes.
+     - moderate
+     - A last stage (7_fix) repairs slew, capacitance and fanout on the
+       extraction of the second round's routes, in both modes, and routes
+       again only the nets that it changes and those that the router's
+       last check marks (specification 9.2).
+     - release 1.4, sign-off B (electrical); see runs/release-1.4.rst

@@ -367,8 +367,8 @@ LEF                    supply pins compared with the TopMetal1 shapes of the
                        not read into a chip floorplan
 GDS                    the sign-off's drc and routing checks, which pass,
                        and its lvs and antenna checks, which find no short,
-                       open or antenna violation (record of runs eco-7
-                       and eco-8, section 3)
+                       open or antenna violation (release 1.4's
+                       record, section 3)
 Netlists               the sign-off's gate-level simulation on the final
                        stage's netlist, which also holds the antenna diodes;
                        pescara_fhr.physical.v not read by an LVS run
@@ -378,16 +378,17 @@ SPEF                   read by the view check and the clock-tree check
 11. Figures of the current database
 ===================================
 
-Every figure in this section is from the final database of run eco-8
-(4238472's second repair round on eco-6's repaired routes, which start
-from release 1.3's detailed routes, then the final stage, the views and a
-whole sign-off), the latest run with a final database, views and a whole
-sign-off. Its RTL is that before e4544d0, whose APB slave cleared the held
-request on presetn; the present RTL has not yet been taken through the
-views and a whole sign-off. The tables are written by scripts/integration_figures.py from that run's build, the sign-off's
-report and the output of the clock-tree check and the view check. The
-figures are replaced after each such run, and no other section holds a
-measured figure.
+Every figure in this section is from the final database of release 1.4
+(the RTL of e4544d0 from an empty build folder, with the 7_fix stage of
+98fd004, then the final stage, the views and a whole sign-off, sign-off
+B), the latest run with a final database, views and a whole sign-off.
+The tables are written by scripts/integration_figures.py from that run's
+build, the sign-off's report and the output of the clock-tree check and
+the view check. The figures are replaced after each such run, and no
+other section holds a measured figure. clk_core's insertion and skew at
+slow (3.434 and 0.978 ns) and its skew at typical (0.684 ns) are over the
+specification's targets of 3.0 and 0.6 ns; this is an open item of the
+block.
 
 11.1 Clock insertion
 --------------------
@@ -400,10 +401,10 @@ has no target in shift and is reported only.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_adc   func   1.502 / 0.119  0.939 / 0.069  0.630 / 0.051
-clk_core  func   2.887 / 0.521  1.940 / 0.424  1.389 / 0.358
-pclk      func   1.310 / 0.101  0.821 / 0.058  0.555 / 0.046
-clk_scan  shift  4.302 / 1.198  2.753 / 0.787  1.926 / 0.609
+clk_adc   func   1.527 / 0.151  0.955 / 0.094  0.638 / 0.067
+clk_core  func   3.434 / 0.978  2.305 / 0.684  1.647 / 0.507
+pclk      func   1.285 / 0.130  0.803 / 0.074  0.542 / 0.058
+clk_scan  shift  4.405 / 1.518  2.907 / 1.088  2.042 / 0.839
 ========  =====  =============  =============  =============
 
 The Liberty views give each clock's latest and earliest register clock
@@ -413,10 +414,10 @@ rising edge of each, latest over earliest, in ns.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_core  func   2.854 / 2.281  1.920 / 1.455  1.378 / 0.984
-clk_adc   func   1.475 / 1.309  0.923 / 0.820  0.620 / 0.543
-pclk      func   1.275 / 1.135  0.800 / 0.715  0.543 / 0.475
-clk_scan  shift  4.173 / 3.080  2.679 / 1.923  1.885 / 1.290
+clk_core  func   3.414 / 2.418  2.287 / 1.599  1.636 / 1.127
+clk_adc   func   1.502 / 1.349  0.939 / 0.844  0.629 / 0.562
+pclk      func   1.249 / 1.112  0.782 / 0.704  0.529 / 0.470
+clk_scan  shift  4.165 / 2.794  2.765 / 1.754  1.964 / 1.179
 ========  =====  =============  =============  =============
 
 The interface constraints move the budgets by the reference register's
@@ -426,9 +427,9 @@ are listed below, late over early, in ns.
 ========  =====  =============  =============  =============
 Clock     Mode   Slow           Typical        Fast
 ========  =====  =============  =============  =============
-clk_core  func   2.635 / 2.329  1.709 / 1.500  1.159 / 1.014
-pclk      func   1.306 / 1.139  0.826 / 0.716  0.551 / 0.475
-clk_scan  shift  4.102 / 3.662  2.490 / 2.213  1.414 / 1.247
+clk_core  func   3.309 / 2.988  2.240 / 2.023  1.581 / 1.429
+pclk      func   1.267 / 1.140  0.801 / 0.721  0.535 / 0.482
+clk_scan  shift  4.198 / 3.792  2.786 / 2.518  1.938 / 1.752
 ========  =====  =============  =============  =============
 
 11.2 Static IR drop
@@ -436,15 +437,15 @@ clk_scan  shift  4.102 / 3.662  2.490 / 2.213  1.414 / 1.247
 
 The sign-off's ir check ran on the final database with every TopMetal1
 stripe held at the supply and the power of the workload run at the typical
-corner (4.766 mW). Its figures are listed below against the block's share
+corner (4.824 mW). Its figures are listed below against the block's share
 of section 3.3.
 
-====  =================  =====
-Rail  Drop               Share
-====  =================  =====
-VDD   0.076% (0.911 mV)  0.5%
-VSS   0.092% (1.1 mV)    0.5%
-====  =================  =====
+====  ================  =====
+Rail  Drop              Share
+====  ================  =====
+VDD   0.099% (1.19 mV)  0.5%
+VSS   0.085% (1.02 mV)  0.5%
+====  ================  =====
 
 11.3 Scan chains
 ----------------
@@ -455,11 +456,11 @@ latches in all. The scan flush shifted all eight on the final netlist.
 =====  ==========  =======
 Chain  Flip-flops  Lockups
 =====  ==========  =======
-0      813         6
-1      820         6
-2      813         6
-3      818         6
-4      817         6
+0      814         6
+1      818         6
+2      814         6
+3      820         6
+4      815         6
 5      818         6
 6      815         6
 7      819         6
@@ -472,19 +473,19 @@ The view check passed at every mode and corner. Its results are listed below wit
 largest difference between view and block, and how much later than the
 block the view gives the earliest clock-to-output.
 
-=====  ======  =======  ===============  ====================
+=====  ======  =======  ===============  ======================
 Mode   Corner  Figures  Difference (ps)  Earliest output (ps)
-=====  ======  =======  ===============  ====================
-func   slow    246      1.2              64.9 (m_axis_tlast)
-func   typ     246      0.8              49.1 (m_axis_tlast)
-func   fast    246      0.7              42.1 (m_axis_tlast)
-shift  slow    262      1.7              103.9 (scan_out[4])
-shift  typ     262      1.2              77.9 (scan_out[3])
-shift  fast    262      0.9              62.9 (scan_out[3])
-=====  ======  =======  ===============  ====================
+=====  ======  =======  ===============  ======================
+func   slow    246      0.5              7.0 (s_apb_prdata[7])
+func   typ     246      0.4              3.5 (s_apb_prdata[16])
+func   fast    246      0.4              1.4 (s_apb_pready)
+shift  slow    262      0.8              10.7 (scan_out[3])
+shift  typ     262      0.6              9.2 (scan_out[0])
+shift  fast    262      0.4              7.9 (scan_out[0])
+=====  ======  =======  ===============  ======================
 
 The earliest clock-to-output of the views is later than the block's by up
-to 103.9 ps on scan_out in shift and 64.9 ps on m_axis_tlast in func,
+to 10.7 ps on scan_out in shift and 7.0 ps on s_apb_prdata in func,
 which the check reports without judging. A chip-level hold check on those
 outputs with the views is optimistic by that much.
 
@@ -494,7 +495,7 @@ listed below, in ns, for the path from the chip's reset source to the pin.
 ==========  =====  =======  =====
 Reset       Slow   Typical  Fast
 ==========  =====  =======  =====
-presetn     7.553  7.881    8.049
-rst_adc_n   6.987  7.504    7.792
-rst_core_n  7.135  7.577    7.817
+presetn     7.525  7.866    8.042
+rst_adc_n   7.608  7.889    8.046
+rst_core_n  7.213  7.641    7.874
 ==========  =====  =======  =====

@@ -428,16 +428,16 @@ final database. DRC is the detailed router's own violation count.
      - 0
      - 0 after the repair stage
      - not measured
-   * - release-1.4, held APB request without reset, make signoff from an
-       empty build folder
-     - e4544d0
-     - 7_eco2, stopped in its detailed routing
-     - -0.567 (second round's own timing after its repair)
-     - -18.0 (the same)
-     - +0.080 (the same)
+   * - release-1.4, held APB request without reset, from an empty build
+       folder, with 7_fix
+     - e4544d0 to 7_eco2, 98fd004 from 7_fix
+     - sign-off (B)
+     - -0.804 (sign-off)
+     - -37.07 (sign-off)
+     - +0.058 (sign-off)
      - 0
-     - 1 after the first repair round (7_eco.drc.rpt)
-     - not measured
+     - 0 (drc)
+     - 1,211,132 (sign-off)
 
 Records:
 
@@ -500,8 +500,9 @@ Records:
   slow-driver buffers (run eco-8) and the platform's Liberty (run eco-9)
 - hub-1.rst: clk_core's load-enable gates at the gate hub, run from an
   empty build folder, and the clock tree that it cost
-- release-1.4.rst: the first run of the RTL whose held APB request has no
-  reset, from an empty build folder with the present flow
+- release-1.4.rst: the first layout and sign-off of the RTL whose held
+  APB request has no reset, from an empty build folder with the present
+  flow, and the 7_fix stage
 - rtl_freeze.rst: the RTL freeze, the outline it gives, and the changes
   after it
 - scan_flush.rst, reset_xcheck.rst, own_checks.rst, idle_ratio.rst: the
@@ -509,4 +510,4 @@ Records:
 
 runs/signoff.csv is written by `signoff run --record` and holds the
 block's main sign-off figures, against which later runs are compared; its
-present figures are run eco-8's, on the RTL before e4544d0.
+present figures are release 1.4's sign-off B.
