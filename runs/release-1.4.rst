@@ -207,8 +207,9 @@ runs/signoff.csv.
 
 signoff/pending was brought to these results after sign-off B: the slack
 row names release 1.4's figures, and rows were added for the two faults
-items and for the own clock-tree and hold-area checks. No run has read
-the new list.
+items and for the own clock-tree and hold-area checks. Only `signoff run
+--only faults` on the same build has read the new list since: faults
+OPEN, both items under their rows. No whole sign-off has read it.
 
 4. Own checks
 =============

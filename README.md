@@ -82,7 +82,8 @@ with 28 checks passed. The slack check stays open on setup (-0.804 ns on
 210 endpoints at slow, 209 into the matcher; hold met at +0.058 ns). The
 faults check failed: two planted faults can't be judged, since the own
 checks that they are planted into, hold-area and clock-tree, fail
-without them; signoff/pending now lists both, with those own checks.
+without them; signoff/pending now lists both, with those own checks,
+and `signoff run --only faults` on the same build then read OPEN.
 drc, LVS, routing, antenna, electrical, ir, power, clocks, corners,
 constrained, exceptions, gatesim and every function check pass, and the
 run wrote its figures to runs/signoff.csv (`--record`).
