@@ -248,7 +248,15 @@ spread from 3.079 to 3.346 ns, u_viterbi's from 2.642 to 3.178 ns, and
 the latest sinks are in u_host_access, u_frame_ctrl and u_stream_out,
 each behind a load-enable gate's copy. The first round's clock trim had
 measured 2.388 to 3.151 ns on its own extraction (7_eco.clock_trim.rpt).
-The cause of the later tree was not looked for further. Which paths the
+A second one-off session reported the clock path to the latest sink at
+slow without derate: the trunk repeater (clkbuf_repeat_clk_core42174,
+buf_16) drives 0.548 pF, the first of three delay buffers after it takes
+0.692 ns, and four more delay buffers follow the load-enable gate copy
+(_069345__part2) before the register; the matcher's paths are clocked
+through the capture gate at 2.81 ns. Which stage added which delay chain
+(the clock stage's balancing or the first round's trim) and why the tree
+ends later than on the trim's extraction was not looked for further.
+Which paths the
 81 pclk hold cells hold was not traced: a listing of hold-cell chains
 that end in u_apb_slave found 13 of them between the APB input ports and
 their input buffers.
