@@ -252,8 +252,8 @@ A second one-off session reported the clock path to the latest sink at
 slow without derate: the trunk repeater (clkbuf_repeat_clk_core42174,
 buf_16) drives 0.548 pF, the first of three delay buffers after it takes
 0.692 ns, and four more delay buffers follow the load-enable gate copy
-(_069345__part2) before the register; the matcher's paths are clocked
-through the capture gate at 2.81 ns. Which stage added which delay chain
+(_069345__part2) before the register; the worst setup path launches
+from u_detector through the capture gate at 2.81 ns. Which stage added which delay chain
 (the clock stage's balancing or the first round's trim) and why the tree
 ends later than on the trim's extraction was not looked for further.
 Which paths the
