@@ -80,6 +80,93 @@ proc trim_survey {root clock skip} {
     return [list $order $children $below $arrivals $slacks]
 }
 
+# The delay cells of the clock stage's chain ahead of a tree cell, nearest
+# first: cells named delaybuf_* that each drive this chain alone.
+proc trim_chain_above {inst} {
+    set chain {}
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set loads [lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+        set driver [$net getFirstOutput]
+        if {[llength $loads] != 1 || $driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {![string match delaybuf_* [$cell getName]]} break
+        lappend chain $cell
+        set net [[$cell findITerm A] getNet]
+    }
+    return $chain
+}
+
+# Takes delay cells out of the chain ahead of a late tree cell; returns the
+# names of the cells taken out.
+proc trim_bypass_chain {inst pins earliest median step margin channel} {
+    set chain [trim_chain_above $inst]
+    if {![llength $chain]} {
+        return {}
+    }
+    set count [expr {min([llength $chain], int(floor(($earliest - $median) / $step)))}]
+    set slack 1e9
+    foreach pin $pins {
+        foreach input [get_pins -quiet [regsub {/[^/]*$} $pin {}]/D] {
+            set value [get_property $input slack_max]
+            if {[string is double -strict $value]} {
+                set slack [expr {min($slack, $value)}]
+            }
+        }
+    }
+    while {$count > 0 && $slack < $count * $step + $margin} {
+        incr count -1
+    }
+    if {$count <= 0} {
+        return {}
+    }
+    set names [lmap cell [lrange $chain 0 [expr {$count - 1}]] { $cell getName }]
+    with_fresh_parasitics remove_buffers {*}$names
+    puts $channel [format "  %-44s registers from %.3f ns, %d of %d delay cells ahead of it removed" \
+        [string map {\\/ /} [$inst getName]] $earliest $count [llength $chain]]
+    return [lmap name $names { string map {\\/ /} $name }]
+}
+
+# Drives a late tree cell from the net above its own driver, if it stands
+# within clock_split_distance of a pin of that net; returns 1 if it moved.
+proc trim_move_up {inst channel} {
+    set name [string map {\\/ /} [$inst getName]]
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]
+        || [string match delaybuf_* [[$driver getInst] getName]]} {
+        return 0
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {$above eq "NULL" || [$above getFirstOutput] eq "NULL"} {
+        return 0
+    }
+
+    # the kit's fanout limit binds the tree too (run eco-2 left two
+    # tree buffers at 9 and 10 loads)
+    set loads [llength [lmap term [$above getITerms] { if {[$term isInputSignal]} { set term } else continue }]]
+    if {$loads >= $::clock_cluster_size} {
+        return 0
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach term [$above getITerms] {
+        lassign [[$term getInst] getLocation] term_x term_y
+        set distance [ord::dbu_to_microns [expr {abs($term_x - $x) + abs($term_y - $y)}]]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest > $::clock_split_distance} {
+        puts $channel [format "  %-44s kept: %.0f um from the nearest pin of %s" $name $nearest [$above getName]]
+        return 0
+    }
+    set term [$inst findITerm A]
+    $term disconnect
+    $term connect $above
+    puts $channel [format "  %-44s now driven from %s, %.0f um from its nearest pin" $name [$above getName] $nearest]
+    return 1
+}
+
 # The register nets are balanced on the placement estimate, which misses
 # what the routes do per branch. On release 1.3 the chan branch came
 # 0.21 ns earlier in extraction than on the clock stage's estimate and the
@@ -107,40 +194,67 @@ proc trim_clock_tree {root clock skip window step cell margin macro_span retime 
         puts $channel [format "%-8s pass %d: %d registers %.3f to %.3f ns, median %.3f ns" \
             $clock $pass [llength $times] [lindex $times 0] $top $median]
 
-        # late subtrees one stage up, in the first pass
+        # Late subtrees, in the first pass. A tree cell whose registers all
+        # lie more than the window after the median is first brought earlier
+        # by the delay cells that the clock stage put ahead of it, as many as
+        # keep its earliest register no earlier than the median and the
+        # setup slack into its registers above the removed delay and the
+        # margin. Only where it stands behind no such chain is it driven
+        # from the net above its own driver, and then only if it lies within
+        # clock_split_distance of a pin of that net: a longer branch loads a
+        # net that other subtrees share. In release 1.4 a subtree 718 um
+        # from the domain trunk was moved onto it; routed, the trunk net
+        # went from 0.158 to 0.510 pF and 554 to 1,456 ohm, and every gated
+        # sink came 0.45 ns later on the extraction, where the estimate of
+        # the changed net had put the median 0.10 ns later.
         set changes 0
         set done {}
-        foreach inst [expr {$pass == 0 ? $order : {}}] {
-            set name [string map {\\/ /} [$inst getName]]
-            if {$name eq $root_name || [dict exists $done $name]} continue
-            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match delaybuf_* $name]} continue
-            set pins [dict get $below $name]
-            if {![llength $pins]} continue
-            set earliest [tcl::mathfunc::min {*}[lmap pin $pins {dict get $arrivals $pin}]]
-            if {$earliest <= $median + $window} continue
-            set driver [[[$inst findITerm A] getNet] getFirstOutput]
-            if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
-            set above [[[$driver getInst] findITerm A] getNet]
-            if {$above eq "NULL" || [$above getFirstOutput] eq "NULL"} continue
-
-            # the kit's fanout limit binds the tree too (run eco-2 left two
-            # tree buffers at 9 and 10 loads)
-            set loads [llength [lmap term [$above getITerms] { if {[$term isInputSignal]} { set term } else continue }]]
-            if {$loads >= $::clock_cluster_size} continue
-            set term [$inst findITerm A]
-            $term disconnect
-            $term connect $above
-            incr changes
-            set stack [list $inst]
-            while {[llength $stack]} {
-                set stack [lassign $stack descendant]
-                set descendant_name [string map {\\/ /} [$descendant getName]]
-                dict set done $descendant_name 1
-                if {[dict exists $children $descendant_name]} {
-                    lappend stack {*}[dict get $children $descendant_name]
+        if {$pass == 0} {
+            set parent {}
+            dict for {name cells} $children {
+                foreach child $cells {
+                    dict set parent [string map {\\/ /} [$child getName]] $name
                 }
             }
-            puts $channel [format "  %-44s registers from %.3f ns, now driven from %s" $name $earliest [$above getName]]
+            # names first, since a bypass deletes cells of the survey
+            set names [lmap inst $order { string map {\\/ /} [$inst getName] }]
+            set removed {}
+            foreach mode {bypass move} {
+                foreach inst $order name $names {
+                    if {$name eq $root_name || [dict exists $done $name] || [dict exists $removed $name]} continue
+                    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match delaybuf_* $name]} continue
+                    set pins [dict get $below $name]
+                    if {![llength $pins]} continue
+                    set earliest [tcl::mathfunc::min {*}[lmap pin $pins {dict get $arrivals $pin}]]
+                    if {$earliest <= $median + $window} continue
+                    if {$mode eq "bypass"} {
+                        set gone [trim_bypass_chain $inst $pins $earliest $median $step $margin $channel]
+                        foreach cell_name $gone {
+                            dict set removed $cell_name 1
+                        }
+                        set moved [llength $gone]
+                    } else {
+                        set moved [trim_move_up $inst $channel]
+                    }
+                    if {!$moved} continue
+                    incr changes
+                    # the cell's subtree and the cells above it are left as they are
+                    set stack [list $inst]
+                    while {[llength $stack]} {
+                        set stack [lassign $stack descendant]
+                        set descendant_name [string map {\\/ /} [$descendant getName]]
+                        dict set done $descendant_name 1
+                        if {[dict exists $children $descendant_name]} {
+                            lappend stack {*}[dict get $children $descendant_name]
+                        }
+                    }
+                    set ancestor $name
+                    while {[dict exists $parent $ancestor]} {
+                        set ancestor [dict get $parent $ancestor]
+                        dict set done $ancestor 1
+                    }
+                }
+            }
         }
 
         # early subtrees delayed, from the root down, after the first pass
