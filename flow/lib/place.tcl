@@ -15,7 +15,19 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # Global placement
 # ============================================================================
 
-global_placement -density $place_density -timing_driven -routability_driven
+# Timing-driven, without the placer's routability mode. That mode reads
+# about 30% of its tiles over capacity on this design in every iteration
+# (weighted congestion 1.16 to 1.29), where the global router finds no
+# overflow, so it inflates cells and reverts to snapshots until its
+# iteration limit, and where it stops is chance: on release 1.4's netlist
+# it ran 18 iterations and left setup at -0.949 ns on 1,621 endpoints after
+# the placement repair, -0.675 ns (TNS -247 ns) after the clock stage; on
+# the netlist before e4544d0, whose only change is 53 APB flops without
+# reset, 12 iterations, -0.526 ns and +0.003 ns. Without it, release 1.4's
+# netlist read -0.261 ns on 33 endpoints and -0.032 ns after the clock
+# stage, and the clock stage's global routes 7,779,614 um without
+# overflow, against 8,100,194 um (runs/place-4.rst).
+global_placement -density $place_density -timing_driven
 
 # The partial blockages along the macros' pin edges shape global placement
 # alone. Detailed placement takes every blockage as hard and emptied them in
