@@ -97,9 +97,10 @@ proc trim_chain_above {inst} {
     return $chain
 }
 
-# Takes delay cells out of the chain ahead of a late tree cell; returns the
-# names of the cells taken out.
-proc trim_bypass_chain {inst pins earliest median step margin channel} {
+# The delay cells to take out of the chain ahead of a late tree cell, as
+# many as keep its earliest register no earlier than the median and the
+# setup slack into its registers above the removed delay and the margin.
+proc trim_bypass_plan {inst pins earliest median step margin} {
     set chain [trim_chain_above $inst]
     if {![llength $chain]} {
         return {}
@@ -117,14 +118,26 @@ proc trim_bypass_chain {inst pins earliest median step margin channel} {
     while {$count > 0 && $slack < $count * $step + $margin} {
         incr count -1
     }
-    if {$count <= 0} {
-        return {}
+    return [lrange $chain 0 [expr {$count - 1}]]
+}
+
+# Drives a tree cell from the input net of the last of the given chain
+# cells and deletes them with their output nets. The edit is made in the
+# database, as the spare hold cells are removed: the resizer's
+# remove_buffers stopped with GRT-0703 once the incremental global route
+# had started.
+proc trim_bypass_apply {inst cells} {
+    set top [[[lindex $cells end] findITerm A] getNet]
+    set term [$inst findITerm A]
+    $term disconnect
+    $term connect $top
+    foreach cell $cells {
+        set output [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
     }
-    set names [lmap cell [lrange $chain 0 [expr {$count - 1}]] { $cell getName }]
-    with_fresh_parasitics remove_buffers {*}$names
-    puts $channel [format "  %-44s registers from %.3f ns, %d of %d delay cells ahead of it removed" \
-        [string map {\\/ /} [$inst getName]] $earliest $count [llength $chain]]
-    return [lmap name $names { string map {\\/ /} $name }]
 }
 
 # Drives a late tree cell from the net above its own driver, if it stands
@@ -219,7 +232,15 @@ proc trim_clock_tree {root clock skip window step cell margin macro_span retime 
             # names first, since a bypass deletes cells of the survey
             set names [lmap inst $order { string map {\\/ /} [$inst getName] }]
             set removed {}
+            set bypasses {}
             foreach mode {bypass move} {
+                # the bypasses are made once all of them are chosen, on a
+                # timer that still holds the survey's arrivals
+                if {$mode eq "move"} {
+                    foreach {inst cells} $bypasses {
+                        trim_bypass_apply $inst $cells
+                    }
+                }
                 foreach inst $order name $names {
                     if {$name eq $root_name || [dict exists $done $name] || [dict exists $removed $name]} continue
                     if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match delaybuf_* $name]} continue
@@ -228,11 +249,16 @@ proc trim_clock_tree {root clock skip window step cell margin macro_span retime 
                     set earliest [tcl::mathfunc::min {*}[lmap pin $pins {dict get $arrivals $pin}]]
                     if {$earliest <= $median + $window} continue
                     if {$mode eq "bypass"} {
-                        set gone [trim_bypass_chain $inst $pins $earliest $median $step $margin $channel]
-                        foreach cell_name $gone {
-                            dict set removed $cell_name 1
+                        set cells [trim_bypass_plan $inst $pins $earliest $median $step $margin]
+                        foreach cell $cells {
+                            dict set removed [string map {\\/ /} [$cell getName]] 1
                         }
-                        set moved [llength $gone]
+                        if {[llength $cells]} {
+                            lappend bypasses $inst $cells
+                            puts $channel [format "  %-44s registers from %.3f ns, %d of %d delay cells ahead of it removed" \
+                                $name $earliest [llength $cells] [llength [trim_chain_above $inst]]]
+                        }
+                        set moved [llength $cells]
                     } else {
                         set moved [trim_move_up $inst $channel]
                     }
