@@ -841,8 +841,13 @@ through it in both modes.
 The placement estimate that balances clk_core misses what the routes do
 per branch, so the tree is balanced again on the extraction of the
 detailed routes, before their repair. A subtree whose registers all come
-more than 0.28 ns (derated) after the median is driven one stage higher,
-onto a net with fewer than eight loads. A subtree whose registers all come
+more than 0.28 ns (derated) after the median first gives back delay cells
+that the clock stage put ahead of it, as many as keep its earliest
+register no earlier than the median and 0.05 ns of setup on the paths
+into its registers. A subtree behind no such chain is driven one stage
+higher, onto a net with fewer than eight loads, only if it stands within
+200 um of a pin of that net, since a longer branch slows every other
+subtree on the net. A subtree whose registers all come
 more than 0.28 ns before the latest register outside the matcher's branch
 takes buf_4 delay cells, where the paths that its registers launch keep
 0.05 ns of setup. The macro clock pins stay within 0.58 ns of the latest
