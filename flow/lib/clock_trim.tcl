@@ -237,8 +237,8 @@ proc trim_clock_tree {root clock skip window step cell margin macro_span retime 
                 # the bypasses are made once all of them are chosen, on a
                 # timer that still holds the survey's arrivals
                 if {$mode eq "move"} {
-                    foreach {inst cells} $bypasses {
-                        trim_bypass_apply $inst $cells
+                    foreach {inst chain_cells} $bypasses {
+                        trim_bypass_apply $inst $chain_cells
                     }
                 }
                 foreach inst $order name $names {
@@ -249,16 +249,16 @@ proc trim_clock_tree {root clock skip window step cell margin macro_span retime 
                     set earliest [tcl::mathfunc::min {*}[lmap pin $pins {dict get $arrivals $pin}]]
                     if {$earliest <= $median + $window} continue
                     if {$mode eq "bypass"} {
-                        set cells [trim_bypass_plan $inst $pins $earliest $median $step $margin]
-                        foreach cell $cells {
-                            dict set removed [string map {\\/ /} [$cell getName]] 1
+                        set chain_cells [trim_bypass_plan $inst $pins $earliest $median $step $margin]
+                        foreach chain_cell $chain_cells {
+                            dict set removed [string map {\\/ /} [$chain_cell getName]] 1
                         }
-                        if {[llength $cells]} {
-                            lappend bypasses $inst $cells
+                        if {[llength $chain_cells]} {
+                            lappend bypasses $inst $chain_cells
                             puts $channel [format "  %-44s registers from %.3f ns, %d of %d delay cells ahead of it removed" \
-                                $name $earliest [llength $cells] [llength [trim_chain_above $inst]]]
+                                $name $earliest [llength $chain_cells] [llength [trim_chain_above $inst]]]
                         }
-                        set moved [llength $cells]
+                        set moved [llength $chain_cells]
                     } else {
                         set moved [trim_move_up $inst $channel]
                     }
