@@ -304,7 +304,10 @@ D16 in release 1.4's first sign-off (runs/release-1.4.rst).
        corner, skew met at typical and fast; open at slow, where the
        matcher's delayed registers arrive latest (D4); run eco-6, with
        the trim on the extraction (D12): 2.945 and 0.565 ns at slow, met
-       at every corner; open until D12's hold misses are closed
+       at every corner; run release-1.4: 3.434 and 0.978 ns, the trim
+       having moved half the ungated tree onto the trunk net (runs
+       trim-1 and place-4; 9.4 now bounds such a move and takes back the
+       clock stage's delay cells first); open
    * - D3
      - pclk's hold cells stood on the APB ports, repaired in shift against
        clk_scan through the APB scan leg, and took 17.46% of the domain's
@@ -322,7 +325,9 @@ D16 in release 1.4's first sign-off (runs/release-1.4.rst).
        extracted routes; run release-1.3 (check-hold-area): 3.63%, with the
        APB registers early in shift on the calibrated clock estimate and
        378 of 623 hold cells taken smaller; the APB read data keep +0.002
-       ns of hold in shift at fast; closed
+       ns of hold in shift at fast; run release-1.4: 10.79%, 68 of 81
+       cells on the APB outputs, held in shift against the clk_core tree
+       that its trim had made 0.6 ns later on the mean (D2); open
    * - D4
      - The detector's report registers were clocked 0.31 ns after the
        matcher entries that capture the one-cycle detection path, which

@@ -95,16 +95,32 @@ against 8%) and the idle ratio (17.3% against 15%).
 
 Release 1.4 is well behind run eco-8, the last sign-off of the RTL
 before e4544d0 (setup -0.156 ns on 6 endpoints; clk_core 2.887 and
-0.521 ns at slow; pclk hold cells 7.35%; idle ratio 16.4%). It is the
-first run of the present flow from synthesis, and the RTL change was not
-separated from the flow's: its repair rounds start from detailed routes
-at -1.352 ns (TNS -173.2 ns), where eco-8's started from release 1.3's at
--1.081 ns (TNS -35.0 ns), and clk_core's registers end 2.456 to 3.434 ns
-down the tree at slow. On the first round's extraction seven scan legs
+0.521 ns at slow; pclk hold cells 7.35%; idle ratio 16.4%). Runs on its
+databases and runs to the clock stage found two causes in the flow, and
+the flow now mends both; no layout with the two changes has reached the
+final stage, so the table above still gives release 1.4's figures:
+
+- The repair stage's clock trim moved half of clk_core's ungated tree
+  onto the trunk net, 718 um from its nearest pin there; routed, that
+  made every gated sink 0.45 ns later, and the trim then raised 191
+  subtrees towards the new latest register (runs/trim-1.rst). The trim
+  now first takes back the clock stage's delay cells ahead of a late
+  subtree, and moves a subtree onto the net above only within 200 um of
+  a pin of that net (334326d to 9d68e2b, specification 9.4). 68 of the 81 pclk hold
+  cells sit on the APB outputs, which shift mode holds against the mean
+  clk_scan arrival in the clk_core tree, so they followed that tree.
+- The placer's routability mode reads about 30% of its tiles over
+  capacity where the global router finds no overflow, and where its
+  loop stops decides the placement: with release 1.4's netlist it left
+  -0.675 ns at the clock stage, with the RTL before e4544d0 +0.003 ns.
+  Without it release 1.4's netlist reads -0.032 ns there and its global
+  routes are 4% shorter without overflow (b8af20f, runs/place-4.rst).
+
+In release 1.4, on the first round's extraction, seven scan legs
 from the decoder branch into the APB domain failed too (-0.309 ns at
 worst), since their lockup latches open on clk_core's falling edge at
 the end of the decoder branch; the second round's sizing closed them.
-The flow's own timing now equals the sign-off's: the 7_fix stage read
+The flow's own timing equals the sign-off's: release 1.4's 7_fix stage read
 -0.803 ns, TNS -37.051 ns on the second round's extraction, as sign-off
 A did on the final database of those routes (design review D13).
 
