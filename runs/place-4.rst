@@ -76,3 +76,41 @@ stages after the clock stage's global routes were not run in place-4:
 the congestion below u_hist1, the global-route repair and detailed
 routing of this placement are read in the next run from an empty build
 folder.
+
+2. Release 1.5 up to the detailed routes
+========================================
+
+Release 1.5 is `make signoff` at 8 threads (detailed routing at its fixed
+14) in a clean clone of b8af20f with an empty build folder, started at
+16:40 UTC on 28 December. Before its repair stage began, the clone was
+moved to 9d68e2b, whose changes since b8af20f (the clock trim, the
+specification and this record) are read by no stage before 7_eco. Its
+stages so far, as their logs report them:
+
+=================  ========  ==================================================
+Stage              Time (s)  Result
+=================  ========  ==================================================
+1_synth                 161  65,533 cells in synthesis's statistics, release
+                             1.4's netlist
+3_place                 621  setup -0.261 ns on 33 endpoints after the repair
+5_cts                 1,104  4 load-enable gate copies; setup -0.032 ns, TNS
+                             -0.03 ns, hold +0.076 ns; 5_cts.odb is the same
+                             file as place-4's
+6_groute_routes         442  7,779,614 um, no overflow
+6_groute              1,074  before repair -1.235 ns, TNS -73.3 ns; after
+                             -0.196 ns, TNS -1.0 ns, hold +0.079 ns; all nets
+                             routed again (7,959,816 um, no overflow), 200
+                             jumpers and 205 diodes in four antenna rounds
+7_droute              4,231  51,100 violations after the first pass, 10 after
+                             the last, all Metal2 spacing in one spot at
+                             about (1414 to 1421, 439 to 446) um
+7_eco                        detailed routes read at setup -1.027 ns, TNS
+                             -27.3 ns, hold -0.445 ns in func
+=================  ========  ==================================================
+
+Release 1.4's global-route repair had read -1.813 ns (TNS -1,682 ns)
+before and -0.611 ns (TNS -31.2 ns) after, and its repair stage started
+at -1.352 ns (TNS -173.2 ns) with hold at +0.022 ns and no routing
+violation; release 1.3's started at -1.081 ns (TNS -35.0 ns). Release
+1.5's ten routing violations and its hold of -0.445 ns on the detailed
+routes are left to the repair stage, whose result is not recorded here.
