@@ -114,3 +114,25 @@ at -1.352 ns (TNS -173.2 ns) with hold at +0.022 ns and no routing
 violation; release 1.3's started at -1.081 ns (TNS -35.0 ns). Release
 1.5's ten routing violations and its hold of -0.445 ns on the detailed
 routes are left to the repair stage, whose result is not recorded here.
+
+On release 1.5's detailed routes, a one-off session (slow extraction of
+7_droute, no derate, one corner) read clk_core's 6,020 sinks from 2.083
+to 3.537 ns, mean 2.518 ns, with 109 sinks later than 3.0 ns: most units
+at medians of 2.26 to 2.48 ns, the matcher at 2.80 ns, and banks of
+u_host_access and u_frame_ctrl up to 3.537 and 3.359 ns. The path to the
+latest, u_host_access/host_men[6], runs from the ungated tree's
+clkbuf_1_0__f_core_clk, whose net reaches six leaf buffers from (740,
+1240) to (2016, 575) um and reads 0.963 pF, to clkbuf_leaf_9_core_clk in
+1.176 ns, then through a load-enable gate and the four delay cells that
+the clock stage put after it on its placement estimate. The repair
+stage's trim took all four out (7_eco.clock_trim.rpt: 11 chains emptied,
+six moves of 705 to 1,020 um refused), and its first pass still left the
+latest register at 3.215 ns derated, from which its later passes raised
+the median to 2.973 ns derated. So the clock stage, balancing on its
+placement estimate, gave this bank four delay cells to reach the level,
+and on the routes it came about 1.0 ns after the median of the other
+registers. The clock stage leaves the nets of the ungated tree's upper
+levels without repeaters; release 1.4's tree had a 0.532 pF net of the
+same kind (runs/trim-1.rst). The trim cannot mend this, and release
+1.5's clock tree is not expected to meet its insertion target.
+
