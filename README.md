@@ -97,8 +97,9 @@ Release 1.4 is well behind run eco-8, the last sign-off of the RTL
 before e4544d0 (setup -0.156 ns on 6 endpoints; clk_core 2.887 and
 0.521 ns at slow; pclk hold cells 7.35%; idle ratio 16.4%). Runs on its
 databases and runs to the clock stage found two causes in the flow, and
-the flow now mends both; no layout with the two changes has reached the
-final stage, so the table above still gives release 1.4's figures:
+the flow now mends both; a third, in the clock stage, is not mended. No
+layout with the two changes has reached the final stage, so the table
+above still gives release 1.4's figures:
 
 - The repair stage's clock trim moved half of clk_core's ungated tree
   onto the trunk net, 718 um from its nearest pin there; routed, that
@@ -115,6 +116,13 @@ final stage, so the table above still gives release 1.4's figures:
   -0.675 ns at the clock stage, with the RTL before e4544d0 +0.003 ns.
   Without it release 1.4's netlist reads -0.032 ns there and its global
   routes are 4% shorter without overflow (b8af20f, runs/place-4.rst).
+- Not mended: the clock stage leaves the nets of clk_core's ungated tree
+  above its leaves without repeaters, balances on its placement estimate,
+  and puts delay cells after load-enable gates whose banks then come late
+  on the routes. Release 1.5, the build of these changes from an empty
+  build folder, reached its repair stage with banks of u_host_access up
+  to 3.537 ns at slow behind a 0.963 pF net of that tree, which the trim
+  cannot bring in (runs/place-4.rst, section 2).
 
 In release 1.4, on the first round's extraction, seven scan legs
 from the decoder branch into the APB domain failed too (-0.309 ns at
