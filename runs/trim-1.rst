@@ -114,3 +114,28 @@ latest sink                  3.072 ns                    3.200 ns
 
 334326d's commit message gives 72 cells for the one-off session's
 bypasses; its report, read again, gives 76, as trim-1's does.
+
+The round took 7,548 s. Its own timing read setup -0.511 ns (TNS
+-12.1 ns) and hold +0.057 ns in func on its view (release 1.4's round:
+-0.511 ns, TNS -12.0 ns); it changed 1,369 cells, detailed routing
+reached no violation, and the antenna rounds went from 117 nets to 13, 1
+and 0. route_spef.tcl then extracted its routes (as stage 7_eco2_spef
+does), and the one-off session of section 1 read clk_core on them:
+
+=============  ==================  =========  ====================================
+Database       Sinks (ns)          Mean (ns)  Latest
+=============  ==================  =========  ====================================
+trim-1 7_eco   2.251 to 3.007      2.684      u_combiner/entry[3] and entry[4]
+               (5 after 3.0 ns)
+release 1.4    2.456 to 3.441      3.119      scan_lockup_1_0
+7_eco
+=============  ==================  =========  ====================================
+
+The matcher's median came at 2.696 ns, u_detector's at 2.710 ns,
+u_host_access's at 2.764 ns, the SRAM clock pins at 2.320 to 2.460 ns.
+The trim thus kept the trunk as it was and brought the mean 0.44 ns
+earlier than release 1.4's round, but the latest sink stays at the
+insertion target and the registers spread over 0.756 ns: the second and
+third passes raised the other units to the late banks, and the matcher's
+lead over the detector is gone. The second repair round, the final stage
+and the checks were not run on trim-1.
